@@ -23,8 +23,8 @@ STAMPS := build/stamps
 SYNTH := build/synth
 VIEWS := build/views
 
-.PHONY: all lint cases bench synth synth-units floorplan pdn place cts route finish views \
-        check-floorplan check-floorplan-bad check-scan check-scan-bad check-slvt check-slvt-bad check-xprop check-xprop-bad check-clocks ci signoff clean FORCE
+.PHONY: all lint cases bench synth synth-units floorplan pdn place cts route eco finish views \
+        check-floorplan check-floorplan-bad check-scan check-scan-bad check-slvt check-slvt-bad check-xprop check-xprop-bad check-clocks check-clocks-bad ci signoff clean FORCE
 
 all: finish
 
@@ -76,12 +76,12 @@ synth-units: $(STAMPS)/synth.sha
 	python3 scripts/synth_report.py $(SYNTH)/reports/asap7/sarnen_me/units/synth_stat.txt
 
 # physical stages
-STAGES := floorplan pdn place cts route finish
+STAGES := floorplan pdn place cts route eco finish
 STAGE_SCRIPTS := $(addprefix flow/scripts/,$(addsuffix .tcl,$(STAGES)))
 
 # Helpers that the stage scripts source. Name each one here, so that a change to a script
 # that no stage reads (an ECO, say) leaves the stages as they are.
-SHARED_SCRIPTS := $(addprefix flow/scripts/,setup.tcl pins.tcl supplies.tcl scan_chains.tcl)
+SHARED_SCRIPTS := $(addprefix flow/scripts/,setup.tcl pins.tcl supplies.tcl scan_chains.tcl routing_layers.tcl)
 
 define stage
 $(STAMPS)/$(1).sha: $(FLOW)/$(2) flow/scripts/$(1).tcl $$(SHARED_SCRIPTS) $(SDC) FORCE
@@ -101,7 +101,8 @@ $(eval $(call stage,pdn,2_floorplan.odb,3_pdn.odb))
 $(eval $(call stage,place,3_pdn.odb,4_place.odb))
 $(eval $(call stage,cts,4_place.odb,5_cts.odb))
 $(eval $(call stage,route,5_cts.odb,6_route.odb))
-$(eval $(call stage,finish,6_route.odb,7_final.odb))
+$(eval $(call stage,eco,6_route.odb,6_eco.odb))
+$(eval $(call stage,finish,6_eco.odb,7_final.odb))
 
 # side outputs of the place and finish stages
 $(FLOW)/4_gpl.odb: $(FLOW)/4_place.odb ;
@@ -189,8 +190,19 @@ check-xprop-bad:
 	@echo "check-xprop-bad: the check failed on the broken design, as it must"
 
 check-clocks: $(FLOW)/7_final.odb
+	@mkdir -p build/checks
 	ODB=$(FLOW)/7_final.odb SDC=flow/constraints/sarnen_me_func.sdc \
-	  openroad -threads $(THREADS) -exit scripts/check_clocks.tcl
+	  openroad -threads $(THREADS) -exit scripts/check_clocks.tcl 2>&1 | tee build/checks/clocks.log
+
+# Show the clock check failing on the same tree judged against limits that no tree meets
+check-clocks-bad: $(FLOW)/7_final.odb
+	@mkdir -p build/checks
+	if LIMITS=tests/cases/check_clocks/tight_limits.tcl ODB=$(FLOW)/7_final.odb SDC=flow/constraints/sarnen_me_func.sdc \
+	  openroad -threads $(THREADS) -exit scripts/check_clocks.tcl > build/checks/clocks_bad.log 2>&1; then \
+	  cat build/checks/clocks_bad.log; echo "check-clocks-bad: the check passed limits that no tree meets"; exit 1; \
+	fi
+	grep -E "MISS|CLOCKS" build/checks/clocks_bad.log
+	@echo "check-clocks-bad: the check failed on the tight limits, as it must"
 
 PROJECT_CHECKS := check-floorplan check-scan check-slvt check-xprop check-clocks
 

@@ -20,12 +20,15 @@ foreach name {ODB SDC} {
   }
 }
 
-# Limits in picoseconds for each corner. The insertion delay is the latest register
-# latency and the skew the spread of register latencies. An SRAM clock must lead the
-# mean of its registers by the lead's range, which gives the macro inputs their hold.
+# Limits for each corner. The insertion delay is the latest register latency, in ps, held
+# to about two thirds of the core period at the slow corner so that the chip's tree can
+# balance the two copies of the block. The skew is the spread of register latencies, as a
+# share of the clock's period, which keeps every register inside sign-off's window of 5%
+# around the mean. An SRAM clock must lead the mean of its registers by the lead's range in
+# ps, which gives the macro inputs their hold.
 set limits {
-  slow {insertion 650 skew 120 lead {10 60}}
-  fast {insertion 400 skew 75 lead {5 40}}
+  slow {insertion 650 skew_percent 10 lead {10 60}}
+  fast {insertion 400 skew_percent 10 lead {5 40}}
 }
 
 # take tighter limits from the file that LIMITS names
@@ -197,10 +200,11 @@ foreach name $clocks {
       $name $corner [llength $values] [ps $low] [ps [mean $values]] [ps $high] [ps $skew]]
     if {[dict exists $limits $corner]} {
       set insertion_limit [dict get $limits $corner insertion]
-      set skew_limit [dict get $limits $corner skew]
+      set skew_limit [expr {[dict get $limits $corner skew_percent] / 100.0 * [get_property [get_clocks $name] period]}]
       judge [expr {$high * 1e12 <= $insertion_limit}] \
         "$name $corner insertion delay [ps $high] ps, at most $insertion_limit"
-      judge [expr {$skew * 1e12 <= $skew_limit}] "$name $corner skew [ps $skew] ps, at most $skew_limit"
+      judge [expr {$skew * 1e12 <= $skew_limit}] \
+        [format "%s %s skew %s ps, at most %.1f" $name $corner [ps $skew] $skew_limit]
     }
 
     dict for {macro entry} $macros {

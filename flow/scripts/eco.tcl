@@ -56,8 +56,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair inside an incremental global route. Only the new and resized cells may move in
-# legalization, so that the routed neighbours keep their wires.
+# Repair inside an incremental global route. The routed database keeps no global routes,
+# and repair stops with RSZ-0074 without them, so the nets are routed globally once more
+# first. Only the new and resized cells may move in legalization, so that the routed
+# neighbours keep their wires.
+source [file join [file dirname [info script]] routing_layers.tcl]
+global_route -congestion_report_file [file join $reports congestion_eco_start.rpt]
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 15
@@ -101,7 +105,7 @@ global_route -end_incremental -congestion_report_file [file join $reports conges
 
 # route the touched nets
 set drc_report [file join $reports eco_drc.rpt]
-detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $drc_report -verbose 1
 set violations 0
 if {[file exists $drc_report]} {
   set report [open $drc_report]

@@ -39,16 +39,8 @@ if {[info exists ::env(FINISH_REPORT)]} {
   exit
 }
 
-# Take the ECO stage's database when it is at least as new as the routed one.
-set flow_dir [file normalize [file join $scripts .. .. build flow]]
-if {[info exists ::env(FLOW_DIR)]} {
-  set flow_dir [file normalize $::env(FLOW_DIR)]
-}
-set design_input 6_route.odb
-set eco_db [file join $flow_dir 6_eco.odb]
-if {[file exists $eco_db] && [file mtime $eco_db] >= [file mtime [file join $flow_dir $design_input]]} {
-  set design_input 6_eco.odb
-}
+# the ECO stage's database
+set design_input 6_eco.odb
 set ::clock_tree_built 1
 source [file join $scripts setup.tcl]
 source [file join $scripts supplies.tcl]
@@ -57,10 +49,13 @@ set block [ord::get_db_block]
 set reports [file join $build_dir reports]
 file mkdir $reports
 
-# fill the rows with the kit flow's filler and decap cells
+# Fill the rows with the kit's filler and decap cells, in each threshold flavour, since a
+# gap beside an LVT cell takes an LVT filler.
 set fillers {}
-foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-  lappend fillers ${name}_ASAP7_75t_R
+foreach vt {R L SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fillers
 set violations [check_placement -verbose]

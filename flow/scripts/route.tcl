@@ -40,15 +40,7 @@ proc route_globally {report args} {
   return $overflow
 }
 
-# Keep signals off M1, which holds the cell pins and rails, and off M8 and M9, which
-# carry power. The clock starts at M4 to stay on the low-resistance layers.
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-# Reserve more of M2 and M3, because M2 also holds the rail vias and most pin access and
-# M3 the stacks up to the pins. The upper layers keep the detailed router's usual margin.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.2
+source [file join [file dirname [info script]] routing_layers.tcl]
 
 # global route
 route_globally [file join $reports congestion.rpt]
@@ -63,9 +55,10 @@ foreach corner [sta::scenes] {
     incr misses
   }
 }
-# ROUTE_REPAIR=0 skips this repair and leaves the misses to the ECO stage, which is quicker
-# when most misses lie on paths that repair cannot shorten.
-set repair [expr {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)}]
+# The ECO stage repairs the routed design on extracted wires. This repair took over 40
+# minutes on the clock-gate enable paths, which it cannot shorten, so it runs only when
+# ROUTE_REPAIR=1 asks for it.
+set repair [expr {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR)}]
 if {$misses && $repair} {
   repair_design
   repair_timing -setup -setup_margin 0
