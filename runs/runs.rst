@@ -82,3 +82,12 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - 0
      - \-
      - \-
+   * - f01
+     - finishing and sign-off of r01, no ECO
+     - -39.3
+     - -1,533.6
+     - -16.7 (FF), -30.8 (SS)
+     - \-
+     - 0 (router); sign-off: see f01
+     - \-
+     - \-
