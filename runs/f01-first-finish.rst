@@ -50,15 +50,21 @@ name. Verdict: SIGNOFF FAIL. Results by check:
    FAIL  drc: 11 database wires missing from the GDS on M2; M2.S.6 157, M3.S.6 1,775,
          M6.W.2 163, V1.M2.EN.2 36,586, V1.S.3 8, V7.M7.EN.1 24 (94 of 468 windows)
    FAIL  lvs: 6 of 7 items, the same 11 missing M2 shapes
-   PASS  corners, parasitics
+   PASS  corners, parasitics, constrained, clocks, exceptions, sdc
    FAIL  slack: setup func SS -39.3 ps (215 of 22,543 endpoints); hold -25.8 ps SS,
          -14.2 ps TT, -12.3 ps FF in both modes, on scan_in ports to SI pins
    FAIL  electrical: 188 to 334 pins over the 0.32 ns slew limit in each mode and corner,
          worst 0.47 ns on the scan-enable pins of u_seed_queue
    FAIL  record: a partial run gives no figures to record
 
-The clocks, sdc, constrained and exceptions results are in the section below when the
-timing group has finished; a check that is not listed there did not finish in the session.
+The rest of the timing group finished after 24 minutes:
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items
+   PASS  clocks       16 of 16 items
+   PASS  exceptions   3 of 3 items
+   PASS  sdc          21 of 21 items
 
 What the run shows. The logic views agree: the final netlist equals the synthesized one and
 the RTL, and the bench passes on both. Setup misses by 39.3 ps at SS on 215 endpoints, 14 ps
