@@ -74,3 +74,31 @@ are the routing rule misses that the detailed router did not report (corner spac
 via enclosure, which sign-off says stock blocks do not break), the scan-enable slew, and
 the 11 M2 shapes that the stream left out. The layout picture drawn from this GDS showed no layers, so
 it is not committed.
+
+Own checks on the final design
+------------------------------
+
+Run on the same final database and netlist, outside ``make``:
+
+.. code-block:: text
+
+   python3 scripts/check_slvt.py build/flow/7_final.v
+   slvt: 125479 cells counted, SLVT share 4.33 % against at most 25 %
+   SLVT PASS
+
+   ODB=build/flow/7_final.odb FLOORPLAN_ODB=build/flow/2_floorplan.odb openroad -exit scripts/check_floorplan.tcl
+   check_floorplan: pass  no instance in the 17 x 17 um keep-out
+   check_floorplan: pass  no supply wire on M1 to M5 in the keep-out
+   check_floorplan: pass  max routing layer M7
+   check_floorplan: pass  no signal wire above M7 on 126106 routed nets
+   FLOORPLAN PASS
+
+   ODB=build/flow/7_final.odb SDC=flow/constraints/sarnen_me_func.sdc openroad -exit scripts/check_clocks.tcl
+   clocks: clk   slow   10664 registers, latency min 505.8 mean 521.1 max 542.3 ps, skew 36.5 ps
+   clocks: clk   fast   10664 registers, latency min 306.3 mean 319.1 max 339.5 ps, skew 33.2 ps
+   CLOCKS PASS
+
+The floorplan check's utilization after placement reads 95.1% here because the final
+database counts the filler and decap cells. The SRAM clocks lead their registers by 29.3 to
+45.5 ps at SS. The four-state check and the scan shift simulation were not run on the final
+netlist in this session.
