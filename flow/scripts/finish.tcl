@@ -28,7 +28,18 @@ proc read_parasitics {spef} {
 if {[info exists ::env(FINISH_REPORT)]} {
   set design_input 7_final.odb
   set ::clock_tree_built 1
-  source [file join $scripts setup.tcl]
+
+  # Accept unconstrained endpoints in shift mode alone. With scan_en held at 1 every flop
+  # takes its scan input, so check_setup lists the functional data inputs as untimed.
+  if {[catch {source [file join $scripts setup.tcl]} message]} {
+    set others [lsearch -all -inline -not -regexp [split $message "\n"] \
+      {unconstrained endpoint|^\s*\S+/D\s*$|^\s*$}]
+    if {$flow_mode ne "shift" || ![string match "*check_setup is not clean*" $message]
+        || [llength $others] > 0} {
+      error $message
+    }
+    puts "finish shift: check_setup lists only unconstrained data inputs, as scan_en selects SI"
+  }
   read_parasitics [file join $build_dir 7_final.spef]
   report_corners "finish $flow_mode"
   report_clock_skew -setup
@@ -65,26 +76,7 @@ if {$violations > 0} {
 global_connect
 check_supplies
 
-# extract with the platform's rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-set spef [file join $build_dir 7_final.spef]
-write_spef $spef
-read_parasitics $spef
-puts "finish: extracted after [elapsed]"
-
-# final timing in functional mode
-set_propagated_clock [all_clocks]
-report_corners "finish func"
-report_clock_skew -setup
-report_clock_skew -hold
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {capacitance slew fanout} > [file join $reports final_paths.rpt]
-
-# write the database and netlist
+# Write the database, netlist and DEF before extraction, which drops the router's patches.
 write_db [file join $build_dir 7_final.odb]
 set physical {}
 foreach library [[ord::get_db] getLibs] {
@@ -133,6 +125,25 @@ if {![file exists $gds]} {
   utl::error FLW 72 "no GDS was written, see $stream_log"
 }
 puts "finish: GDS written after [elapsed]"
+
+# extract with the platform's rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+set spef [file join $build_dir 7_final.spef]
+write_spef $spef
+read_parasitics $spef
+puts "finish: extracted after [elapsed]"
+
+# final timing in functional mode
+set_propagated_clock [all_clocks]
+report_corners "finish func"
+report_clock_skew -setup
+report_clock_skew -hold
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {capacitance slew fanout} > [file join $reports final_paths.rpt]
 
 # report scan shift in a session of its own
 set shift_log [file join $build_dir logs finish_shift.log]
