@@ -9,6 +9,16 @@ source [file join [file dirname [info script]] supplies.tcl]
 set block [ord::get_db_block]
 set reports [file join $build_dir reports]
 file mkdir $reports
+set spef [file join $build_dir 6_eco_input.spef]
+
+# Extract in a session of its own and stop. Extraction rechains every routed wire and drops
+# the router's patches, and a detailed route or a database written after it is broken.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  write_spef $spef
+  exit
+}
 
 proc elapsed {} {
   return "[expr {[clock seconds] - $::stage_start}] s"
@@ -22,49 +32,68 @@ proc report_corners {step} {
   }
 }
 
-proc misses {} {
-  set count 0
+proc read_parasitics {spef} {
   foreach corner [sta::scenes] {
-    if {[sta::worst_slack -max -scene $corner] < 0 || [sta::worst_slack -min -scene $corner] < 0} {
-      incr count
-    }
+    read_spef -corner $corner $spef
   }
-  return $count
 }
 
-# Time the routed wires as extracted, in every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-set spef [file join $build_dir 6_eco_input.spef]
-write_spef $spef
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $spef
+# time the routed wires as extracted
+if {[catch {exec env ECO_EXTRACT=1 openroad -threads [ord::thread_count] -exit [info script] \
+    > [file join $build_dir logs eco_extract.log] 2>@1} message]} {
+  utl::error FLW 81 "extraction failed, see logs/eco_extract.log: $message"
 }
+read_parasitics $spef
 set_propagated_clock [all_clocks]
 report_corners "eco before"
+report_check_types -max_slew -max_capacitance -violators
 
-# write the routed database unchanged when every corner meets
-if {![misses]} {
-  puts "eco: nothing to repair"
-  write_db [file join $build_dir 6_eco.odb]
-  exit
+# note every cell's place, master and connections
+proc connections {inst} {
+  set pins {}
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    lappend pins [[$pin getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
 }
-
-# note where every cell stands and what it is
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [connections $inst]]
 }
 
-# Repair inside an incremental global route. The routed database keeps no global routes,
-# and repair stops with RSZ-0074 without them, so the nets are routed globally once more
-# first. Only the new and resized cells may move in legalization, so that the routed
-# neighbours keep their wires.
+# Repair on the extracted wires inside an incremental global route. repair_timing takes its
+# buffer trees from global routes on a routed design, which stops it with RSZ-0074, so it is
+# told the design is unrouted for the repair and keeps the placement estimate for new nets.
+# The estimate clears every parasitic, so the extracted ones are read again after it.
 source [file join [file dirname [info script]] routing_layers.tcl]
-global_route -congestion_report_file [file join $reports congestion_eco_start.rpt]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 15
+estimate_parasitics -placement
+read_parasitics $spef
+rename design_is_routed routed_design_check
+proc design_is_routed {args} {
+  return 0
+}
+
+# Mend slews with scan_en and test_mode released, since a net held constant is skipped.
+set test_pins [get_ports {scan_en test_mode}]
+unset_case_analysis $test_pins
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis [expr {$flow_mode eq "shift"}] $test_pins
+puts "eco: slews repaired after [elapsed]"
+
+# Repair hold, then setup by sizing alone. New buffers on setup paths did not legalize
+# among locked neighbours (DPL-0036), and removed buffers would leave stale wires.
+repair_timing -hold -hold_margin 10
+puts "eco: hold repaired after [elapsed]"
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+puts "eco: setup repaired after [elapsed]"
+rename design_is_routed {}
+rename routed_design_check design_is_routed
+report_corners "eco estimate"
+
+# Legalize with the unchanged cells locked, so that only new and resized cells move. Where
+# that finds no room, legalize again with every cell free.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -74,18 +103,26 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+set legal [expr {![catch {detailed_placement} message]}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+if {!$legal} {
+  puts "eco: legalization with locked neighbours failed ($message), legalizing all cells"
+  detailed_placement
+}
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  utl::error FLW 82 "$violations placement violations after the ECO"
+}
 
-# Destroy the wires of every net whose pins were added, resized or moved, so that the
-# router takes them up again.
+# Destroy the wires of every net on a cell that was added, moved, resized or rewired, and
+# of every multi-pin net left without a wire, so that the router takes them up again.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq
-      [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      [list [$inst getLocation] [[$inst getMaster] getName] [connections $inst]]} {
     continue
   }
   foreach pin [$inst getITerms] {
@@ -120,16 +157,10 @@ puts "eco: $violations DRC violations after [elapsed]"
 if {![design_is_routed -verbose]} {
   utl::error FLW 80 "nets are left unrouted after the ECO"
 }
-
-# check the result on fresh extraction
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef $spef
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $spef
-}
-report_corners "eco after"
+check_antennas -report_file [file join $reports eco_antennas.rpt]
 global_connect
 check_supplies
 
+# The finishing stage extracts the result and reports its timing.
 write_db [file join $build_dir 6_eco.odb]
 puts "eco: done in [elapsed]"
