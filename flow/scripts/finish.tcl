@@ -124,6 +124,16 @@ if {[catch {exec klayout -zz -rd design_name=$design_name -rd in_def=$def \
 if {![file exists $gds]} {
   utl::error FLW 72 "no GDS was written, see $stream_log"
 }
+
+# Stop on a warning in the stream. KLayout drops a via that it cannot resolve with a warning
+# alone: every signal via when the technology file misses its LEFs, or a rotated via that
+# write_def leaves out of VIAS.
+set file [open $stream_log]
+set warnings [lsearch -all -inline -regexp [split [read $file] "\n"] {^Warning: (?!DEF UNITS)}]
+close $file
+if {[llength $warnings] > 0} {
+  utl::error FLW 74 "[llength $warnings] warnings in $stream_log, the first: [lindex $warnings 0]"
+}
 puts "finish: GDS written after [elapsed]"
 
 # extract with the platform's rules
