@@ -211,10 +211,14 @@ ci:
 	bash scripts/ci_steps.sh
 
 # Build every stage from the sources, then run sign-off and every one of the project's own
-# checks, so that one run lists all that is still open.
+# checks, so that one run lists all that is still open. RECORD=1 writes the run's figures
+# to runs/signoff.csv.
+SIGNOFF_CORES := 12
+SIGNOFF_ARGS := -j $(SIGNOFF_CORES) $(if $(RECORD),--record)
+
 signoff: views
 	status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF_ARGS) $(SIGNOFF) || status=1; \
 	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
 
