@@ -82,12 +82,35 @@ repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis [expr {$flow_mode eq "shift"}] $test_pins
 puts "eco: slews repaired after [elapsed]"
 
-# Repair hold, then setup by sizing alone. New buffers on setup paths did not legalize
-# among locked neighbours (DPL-0036), and removed buffers would leave stale wires.
-repair_timing -hold -hold_margin 10
-puts "eco: hold repaired after [elapsed]"
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Repair setup by sizing alone, and bound the passes, because the clock-gate enable paths
+# that lead the worst list cannot be sized out and held the tree stage's repair for over an
+# hour. New buffers on setup paths did not legalize among locked neighbours (DPL-0036).
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_last_gasp -max_iterations 200
 puts "eco: setup repaired after [elapsed]"
+
+# Mend hold with a delay buffer in front of each failing pin, in rounds, wherever setup has
+# room for it. repair_timing -hold stopped with RSZ-0064 at -36 ps after the tree, on scan
+# inputs and window write data, and took half an hour.
+set hold_margin 5
+set hold_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+  set inserted 0
+  foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin slack_max] > 40 && ![catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R \
+        -load_pins [list $pin] -buffer_name eco_hold_delay} message]} {
+      incr inserted
+    }
+  }
+  incr hold_buffers $inserted
+  puts "eco: hold round $round, $inserted delay buffers"
+  if {!$inserted} {
+    break
+  }
+}
+puts "eco: hold repaired with $hold_buffers delay buffers after [elapsed]"
 rename design_is_routed {}
 rename routed_design_check design_is_routed
 report_corners "eco estimate"
