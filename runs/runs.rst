@@ -91,3 +91,12 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - 0 (router); sign-off: see f01
      - \-
      - \-
+   * - c02
+     - clock tree, rebuilt with slew repair
+     - -30.5
+     - -260.1
+     - -29.9 (FF), -25.4 (SS)
+     - \-
+     - \-
+     - \-
+     - \-
