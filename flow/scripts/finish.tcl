@@ -29,14 +29,18 @@ if {[info exists ::env(FINISH_REPORT)]} {
   set design_input 7_final.odb
   set ::clock_tree_built 1
 
-  # Accept unconstrained endpoints in shift mode alone. With scan_en held at 1 every flop
-  # takes its scan input, so check_setup lists the functional data inputs as untimed.
+  # Accept unconstrained endpoints in shift mode alone, and check the rest again. With
+  # scan_en held at 1 every flop takes its scan input, so check_setup lists the functional
+  # data inputs as untimed.
   if {[catch {source [file join $scripts setup.tcl]} message]} {
-    set others [lsearch -all -inline -not -regexp [split $message "\n"] \
-      {unconstrained endpoint|^\s*\S+/D\s*$|^\s*$}]
-    if {$flow_mode ne "shift" || ![string match "*check_setup is not clean*" $message]
-        || [llength $others] > 0} {
+    if {$flow_mode ne "shift" || ![string match "*FLW-0002*" $message]} {
       error $message
+    }
+    utl::teeStringBegin
+    set clean [check_setup -no_clock -multiple_clock -loops -generated_clocks]
+    set findings [string trim [utl::teeStringEnd]]
+    if {!$clean || $findings ne ""} {
+      utl::error FLW 75 "check_setup in shift mode: $findings"
     }
     puts "finish shift: check_setup lists only unconstrained data inputs, as scan_en selects SI"
   }
