@@ -100,3 +100,21 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - \-
      - \-
      - \-
+   * - r02
+     - detailed route of c02 (setup and hold at global route)
+     - -58.6
+     - -33,104.7
+     - -36.9 (FF)
+     - 0 gcells
+     - 0
+     - \-
+     - \-
+   * - f02
+     - finishing and whole sign-off of r02, no ECO
+     - -26.7
+     - -1,153.1
+     - -36.5 (FF), -29.0 (SS)
+     - \-
+     - 0 (router); sign-off: M6.W.2 163, V7.M7.EN.1 24
+     - \-
+     - 121,167
