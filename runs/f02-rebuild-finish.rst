@@ -31,10 +31,11 @@ routing, LVS and missing-shape miss, and the listed ports cleared structure.
 
 .. code-block:: text
 
-   PASS  lock, size, design, bench (16 of 16), coverage, mutants, structure, equiv, rtl,
-         gatesim (24 of 24), crossings (6 of 6), placement, grid, macros, power, ir,
-         routing, lvs, corners, parasitics
-   N/A   rebuilt, frozen, antenna
+   PASS  lock, size, design, bench (16 of 16), coverage, mutants, goals, structure, equiv,
+         rtl, gatesim (24 of 24), crossings (6 of 6), placement, grid, macros, power, ir,
+         routing, lvs, corners, parasitics, clocks, constrained, exceptions, sdc
+   N/A   rebuilt, frozen, antenna, levels, faults, record (16 figures written to
+         runs/signoff.csv)
    FAIL  slack: setup func SS -26.7 ps (179 of 22,543 endpoints); hold -29.0 ps SS,
          -32.2 ps TT, -36.5 ps FF in both modes, worst win_data[30] to
          u_window_store.write_data[30]
@@ -42,7 +43,9 @@ routing, LVS and missing-shape miss, and the listed ports cleared structure.
          scan-enable pins in u_half_stage.u_source
    FAIL  drc: M6.W.2 163 and V7.M7.EN.1 24 markers on 94 of 468 windows, on the power
          grid's M5 to M8 via stacks; 34,642 markers in 15 rules that stock blocks also break
+   SIGNOFF FAIL sarnen_me (not signed off): 25 passed; failed: drc, slack, electrical
 
+The run took 39 minutes on ten cores.
 ==================== ============== ==============
 Check                f01            f02
 ==================== ============== ==============
