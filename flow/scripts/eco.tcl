@@ -95,16 +95,12 @@ puts "eco: setup repaired after [elapsed]"
 set hold_margin 5
 set hold_buffers 0
 for {set round 0} {$round < 6} {incr round} {
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 10000 \
-      -endpoint_path_count 1 -slack_max $hold_margin] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin slack_max] > 40} {
-      lappend pins $pin
-    }
-  }
+  # Take the endpoints before any other timing query, which leaves the found paths stale
+  # and crashed OpenROAD in getProperty.
+  set ends [lmap path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max $hold_margin] {get_property $path endpoint}]
+  set pins [lmap pin $ends {expr {[get_property $pin slack_max] > 40 ? $pin : [continue]}}]
 
-  # Insert only after the search, since each insertion leaves the found paths stale.
   set inserted 0
   foreach pin $pins {
     if {![catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
