@@ -76,7 +76,20 @@ ECO probe
 
 The ECO stage's repair ran on this database as a copy that stops before legalization, so it
 changed nothing that was signed off. On the extracted wires it mended 15 slew nets with the
-test pins released, and sizing alone took setup at SS from -26.7 ps to +0.04 ps in the
-estimate (376 cells resized, 16 pin swaps). Its first hold step crashed OpenROAD in
-``sta::Properties::getProperty`` on a path found before a buffer was inserted, and the stage
-now collects the pins before it inserts any buffer.
+test pins released, sizing alone took setup at SS from -26.7 ps to 0 (376 cells resized, 16
+pin swaps), and five rounds of delay buffers in front of the failing pins mended hold:
+
+.. code-block:: text
+
+   eco before: slow  setup WNS    -26.7 ps, TNS    -1153.1 ps, hold WNS   -33.8 ps
+   eco before: fast  setup WNS    185.5 ps, TNS        0.0 ps, hold WNS   -41.2 ps
+   eco: hold repaired with 1978 delay buffers after 645 s
+   eco estimate: slow  setup WNS      0.0 ps, TNS        0.0 ps, hold WNS    12.6 ps
+   eco estimate: fast  setup WNS    185.5 ps, TNS        0.0 ps, hold WNS     5.0 ps
+
+These figures are estimates: the new nets are timed on placement wires, and the 1,978
+buffers and resized cells are neither legalized nor routed. The first two tries of the hold
+step crashed OpenROAD in ``sta::Properties::getProperty``, because a timing query or an
+insertion after ``find_timing_paths`` left the found paths stale. The stage now takes every
+endpoint first. Legalization, the incremental detailed route and a sign-off run of the ECO's
+result were not run.
