@@ -221,7 +221,7 @@ check-xprop-bad:
 
 # Prove that mutant 11 of the sign-off draw changes no output of its filter
 MUTANT_CASES := tests/cases/mutant_equivalence
-MUTANT_PROOF := yosys -m slang -q -c scripts/check_mutant_equivalence.tcl
+MUTANT_PROOF := yosys -q -c scripts/check_mutant_equivalence.tcl
 
 check-mutant-equivalence:
 	@mkdir -p build/checks
@@ -271,15 +271,19 @@ ci:
 	bash scripts/ci_steps.sh --function-jobs $(CI_FUNCTION_JOBS) --flow-threads $(CI_FLOW_THREADS)
 
 # Build every stage from the sources, then run sign-off and every one of the project's own
-# checks, so that one run lists all that is still open. RECORD=1 writes the run's figures
-# to runs/signoff.csv.
+# checks, so that one run lists all that is still open. Sign-off reads the finished database
+# and the views are written beside it, so the views and the project's checks run at two
+# threads while sign-off takes twelve. RECORD=1 writes the run's figures to runs/signoff.csv.
 SIGNOFF_CORES := 12
 SIGNOFF_ARGS := -j $(SIGNOFF_CORES) $(if $(RECORD),--record)
+SIGNOFF_LOG := build/signoff.log
 
-signoff: views
+signoff: $(FLOW)/7_final.odb
 	status=0; \
-	signoff run $(SIGNOFF_ARGS) $(SIGNOFF) || status=1; \
-	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
+	signoff run $(SIGNOFF_ARGS) $(SIGNOFF) > $(SIGNOFF_LOG) 2>&1 & signoff_run=$$!; \
+	$(MAKE) -k THREADS=2 $(PROJECT_CHECKS) || status=1; \
+	wait $$signoff_run || status=1; \
+	cat $(SIGNOFF_LOG); \
 	exit $$status
 
 clean:

@@ -309,9 +309,13 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_corners "cts before repair"
 
-# Repair setup with bounded passes, because one clock-gate enable that sizing cannot mend
-# held an unbounded repair for 85 minutes. Hold is mended at global route, in one place.
-repair_timing -setup -setup_margin 0 -skip_last_gasp -max_iterations 300
+# Repair setup by sizing and VT swaps in bounded passes, because one clock-gate enable that
+# sizing cannot mend held an unbounded repair for 85 minutes. New buffers wait for the
+# global-route stage, whose wires they need: with buffering here the bounded repair still
+# took 52 minutes at c03, and 3,649 of its 4,205 changes were VT swaps. Hold is mended at
+# global route, in one place.
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_last_gasp \
+  -max_iterations 300
 puts "cts: setup repaired after [elapsed]"
 
 # Mend the slews that the tree and the resized cells left, with scan_en and test_mode

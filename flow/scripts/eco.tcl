@@ -48,122 +48,162 @@ set_propagated_clock [all_clocks]
 report_corners "eco before"
 report_check_types -max_slew -max_capacitance -violators
 
-# note every cell's place, master and connections
-proc connections {inst} {
-  set pins {}
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    lappend pins [[$pin getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+# Change threshold voltages alone. The kit's VT variants of a cell share its outline and
+# pin shapes and differ only in the implant layers, so the routed wires stay as they are,
+# the extracted parasitics still hold, and the ECO needs neither legalization nor a route.
+# e01 sized and buffered instead, and its detailed route of 3,711 touched nets ran the
+# router over the whole die for 1 h 39 min and cost 21 ps of setup through legalization
+# and rerouting. The swaps are made here rather than by repair_timing, which estimates each
+# net it touches again from placement: on f03 it judged its swaps to reach +0.2 ps where
+# the extracted wires read -14.9 ps.
+set faster {R L L SL}
+set slower {SL L L R}
+
+proc vt_base {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+
+proc vt_of {master} {
+  return [lindex [regexp -inline {_ASAP7_75t_(R|L|SL)$} $master] 1]
+}
+
+# the master of the other VT in the direction given, or NULL
+proc vt_neighbour {master direction} {
+  set vt [vt_of $master]
+  if {$vt eq "" || ![dict exists $direction $vt]} {
+    return NULL
   }
-  return $pins
+  return [[ord::get_db] findMaster "[vt_base $master]_ASAP7_75t_[dict get $direction $vt]"]
 }
-set before {}
+
+# the driving pins of the worst paths of one kind, taken before any other timing query,
+# which leaves the found paths stale and crashed OpenROAD in getProperty
+proc path_drivers {delay margin count} {
+  set drivers {}
+  foreach path [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count $count \
+      -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        dict set drivers [get_full_name $pin] $pin
+      }
+    }
+  }
+  return $drivers
+}
+
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
+      incr cells
+      if {[vt_of [$master getName]] eq "SL"} {
+        incr slvt
+      }
+    }
+  }
+  return [expr {double($slvt) / $cells}]
+}
+
+# Read the extracted parasitics again after a round of swaps. Right after 553 swaps on f03
+# the incremental timing read -691.5 ps, where a new session on the same database and
+# parasitics read +0.7 ps.
+proc refresh_timing {} {
+  read_parasitics $::spef
+}
+
+# Speed up the cells of each failing setup path by one VT step, in rounds, where hold keeps
+# its guard, while the SLVT share stays under the cap.
+proc speed_setup_paths {rounds hold_guard slvt_cap} {
+  set total 0
+  for {set round 0} {$round < $rounds && [sta::worst_slack -max] < 0} {incr round} {
+    set drivers [path_drivers max 0 5000]
+    set slvt_open [expr {[slvt_share] < $slvt_cap}]
+    set swapped 0
+    dict for {name pin} $drivers {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set target [vt_neighbour [[$inst getMaster] getName] $::faster]
+      if {$target eq "NULL" || [get_property $pin slack_min] < $hold_guard
+          || ([vt_of [$target getName]] eq "SL" && !$slvt_open)} {
+        continue
+      }
+      $inst swapMaster $target
+      incr swapped
+    }
+    refresh_timing
+    incr total $swapped
+    puts [format "setup: round %d, %d drivers on failing paths, %d sped up, WNS %.1f ps" \
+      $round [dict size $drivers] $swapped [sta::worst_slack -max]]
+    if {!$swapped} {
+      break
+    }
+  }
+  return $total
+}
+
+# Slow the cells of each short path by one VT step, in rounds, where setup keeps its room.
+proc slow_hold_paths {margin setup_room rounds} {
+  set total 0
+  for {set round 0} {$round < $rounds && [sta::worst_slack -min] < $margin} {incr round} {
+    set drivers [path_drivers min $margin 5000]
+    set swapped 0
+    dict for {name pin} $drivers {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set target [vt_neighbour [[$inst getMaster] getName] $::slower]
+      if {$target eq "NULL" || [get_property $pin slack_max] < $setup_room} {
+        continue
+      }
+      $inst swapMaster $target
+      incr swapped
+    }
+    refresh_timing
+    incr total $swapped
+    puts [format "hold: round %d, %d drivers on short paths, %d slowed, WNS %.1f ps" \
+      $round [dict size $drivers] $swapped [sta::worst_slack -min]]
+    if {!$swapped} {
+      break
+    }
+  }
+  return $total
+}
+
+# Setup first, keeping 5 ps of hold on every cell that it speeds up and SLVT under 22%
+# against the limit of 25%, then hold, keeping 15 ps of setup on every cell that it slows,
+# which covers one VT step at SS. On f03 a room of 30 ps left the last short path at
+# -1.8 ps, its gate having 29.8 ps of setup.
+set masters {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [connections $inst]]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-
-# Repair on the extracted wires inside an incremental global route. repair_timing takes its
-# buffer trees from global routes on a routed design, which stops it with RSZ-0074, so it is
-# told the design is unrouted for the repair and keeps the placement estimate for new nets.
-# The estimate clears every parasitic, so the extracted ones are read again after it.
-source [file join [file dirname [info script]] routing_layers.tcl]
-global_route -start_incremental
-estimate_parasitics -placement
-read_parasitics $spef
-rename design_is_routed routed_design_check
-proc design_is_routed {args} {
-  return 0
-}
-
-# Mend slews with scan_en and test_mode released, since a net held constant is skipped.
-set test_pins [get_ports {scan_en test_mode}]
-unset_case_analysis $test_pins
-repair_design -slew_margin 5 -cap_margin 5
-set_case_analysis [expr {$flow_mode eq "shift"}] $test_pins
-puts "eco: slews repaired after [elapsed]"
-
-# Repair setup by sizing alone, and bound the passes, because the clock-gate enable paths
-# that lead the worst list cannot be sized out and held the tree stage's repair for over an
-# hour. New buffers on setup paths did not legalize among locked neighbours (DPL-0036).
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-  -skip_last_gasp -max_iterations 200
-puts "eco: setup repaired after [elapsed]"
-report_corners "eco sized"
-
-# Mend the hold that extraction left with delay buffers in front of the failing pins
-source [file join [file dirname [info script]] hold_buffers.tcl]
-set hold_buffers [insert_hold_buffers 5 40 6 eco_hold_delay]
-puts "eco: hold repaired with $hold_buffers delay buffers after [elapsed]"
-rename design_is_routed {}
-rename routed_design_check design_is_routed
+set sped [speed_setup_paths 8 5 0.22]
+puts "eco: $sped cells sped up for setup after [elapsed]"
+report_corners "eco setup"
+set slowed [slow_hold_paths 2 15 4]
+puts "eco: $slowed cells slowed for hold after [elapsed]"
 report_corners "eco estimate"
+report_check_types -max_slew -max_capacitance -violators
+puts [format "eco: SLVT share %.2f %%" [expr {100 * [slvt_share]}]]
 
-# Legalize with the unchanged cells locked, so that only new and resized cells move. Where
-# that finds no room, legalize again with every cell free.
-set locked {}
+# Every change must be a VT swap.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {![dict exists $masters $name]
+      || [vt_base [[$inst getMaster] getName]] ne [vt_base [dict get $masters $name]]} {
+    utl::error FLW 83 "the ECO changed $name beyond its VT"
   }
 }
-set legal [expr {![catch {detailed_placement} message]}]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-if {!$legal} {
-  puts "eco: legalization with locked neighbours failed ($message), legalizing all cells"
-  detailed_placement
-}
+
+# The wires must be as the route left them.
 set violations [check_placement -verbose]
 if {$violations > 0} {
   utl::error FLW 82 "$violations placement violations after the ECO"
 }
-
-# Destroy the wires of every net on a cell that was added, moved, resized or rewired, and
-# of every multi-pin net left without a wire, so that the router takes them up again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq
-      [list [$inst getLocation] [[$inst getMaster] getName] [connections $inst]]} {
-    continue
-  }
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $touched] nets to reroute after [elapsed]"
-global_route -end_incremental -congestion_report_file [file join $reports congestion_eco.rpt]
-
-# route the touched nets
-set drc_report [file join $reports eco_drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $report
-}
-puts "eco: $violations DRC violations after [elapsed]"
 if {![design_is_routed -verbose]} {
   utl::error FLW 80 "nets are left unrouted after the ECO"
 }
-check_antennas -report_file [file join $reports eco_antennas.rpt]
 global_connect
 check_supplies
 

@@ -62,9 +62,9 @@ estimate_parasitics -global_routing
 report_corners "grt slews"
 puts "grt: slews repaired after [elapsed]"
 
-# Repair setup with bounded passes, then mend hold with delay buffers in front of the
-# failing pins. The margin of 10 ps covers what extraction takes from hold, 4.3 ps at FF
-# between global route (r02) and the extracted design (f02).
+# Repair setup with bounded passes, then mend hold with delay buffers on the short paths.
+# The margin of 15 ps covers what extraction takes from hold: from global route to the
+# routed design, r03 lost 10.1 ps at SS (+11.1 to +1.0 ps) and gained 4.9 ps at FF.
 source [file join [file dirname [info script]] hold_buffers.tcl]
 repair_timing -setup -setup_margin 5 -skip_last_gasp -max_iterations 300
 puts "grt: setup repaired after [elapsed]"
@@ -76,11 +76,23 @@ estimate_parasitics -global_routing
 # Each buffer inserted on global-route parasitics routes its nets again at once, which took
 # over 25 minutes for the first hundreds. The buffers of a round therefore go in on the
 # placement estimate, and the round ends with one incremental route.
-set hold_buffers [insert_hold_buffers 10 40 6 route_hold_delay \
+set hold_buffers [insert_hold_buffers 15 40 6 route_hold_delay \
   {global_route -start_incremental; estimate_parasitics -placement} \
   {detailed_placement; route_globally [file join $reports congestion_hold.rpt] -end_incremental
    estimate_parasitics -global_routing}]
 puts "grt: $hold_buffers hold buffers after [elapsed]"
+report_corners "grt hold"
+
+# Size for setup once more, since at r03 the legalized hold buffers took setup from -39.9
+# to -56.4 ps. Sizing keeps the hold buffers, and the margin of 15 ps above covers what a
+# faster cell on a short path takes from hold.
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_last_gasp \
+  -max_iterations 200
+global_route -start_incremental
+detailed_placement
+route_globally [file join $reports congestion_sized.rpt] -end_incremental
+estimate_parasitics -global_routing
+puts "grt: sized again after [elapsed]"
 report_corners "grt repaired"
 report_check_types -max_slew -max_capacitance -violators
 puts "grt: repaired after [elapsed]"
