@@ -190,3 +190,12 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - 0 (router)
      - \-
      - \-
+   * - e02
+     - probe: VT-swap ECO on e01's database, then a new session's timing
+     - +0.7
+     - 0.0
+     - -1.8 (FF), +6.9 (SS)
+     - \-
+     - \-
+     - \-
+     - \-
