@@ -199,3 +199,12 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - \-
      - \-
      - \-
+   * - m01
+     - one make signoff from a fresh clone: global route
+     - -21.4
+     - -2,732.2
+     - +8.2 (FF), +23.3 (SS)
+     - 0
+     - \-
+     - \-
+     - \-

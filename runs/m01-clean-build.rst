@@ -1,0 +1,65 @@
+m01: one make signoff from a fresh clone
+========================================
+
+A fresh clone of commit 83ed969, with no build folder, ran one command at twelve threads::
+
+   GRT_ACCEPT=1 make signoff THREADS=12 RECORD=1
+
+It started at 10:12 UTC. ``GRT_ACCEPT=1`` lets the detailed route start from a global route
+whose setup is worse than -20 ps, since the ECO stage now mends setup on the extracted wires
+by VT swaps without a route (e02). Each stage's wall time is the time stamp of its database.
+
+================== ========= ==============================================================
+Stage              Minutes   Result
+================== ========= ==============================================================
+synthesis          4         89,899 instances before scan and taps
+floorplan, grid    2         die 254.18 x 169.56 um, 53.3% with taps; split M5 to M8 stacks
+placement          24        108,785 instances, 56.2%, setup -11.2 ps; scan_en tree of 546
+                             leaf and 52 branch buffers
+clock tree         47        setup -107.4 ps before and -33.8 ps after the repair, hold
+                             -78.2 ps SS, -52.5 ps FF (no hold repair)
+global route       65        0 overflow; setup -21.4 ps, hold +23.3 ps SS, +8.2 ps FF;
+                             20,620 hold buffers
+================== ========= ==============================================================
+
+Placement repeats p02 to the figure, so the flow is deterministic at a pinned thread count.
+
+Clock tree
+----------
+
+The tree stage's setup repair now leaves out buffering and gate cloning. It took 43 minutes
+against c03's 52 and ended at the same slack, so the time goes into the passes over 1,867
+endpoints and not into buffering; a bound on iterations does not shorten it much.
+
+.. code-block:: text
+
+   cts before repair: slow  setup WNS   -107.4 ps, TNS   -62150.3 ps, hold WNS   -81.1 ps
+   [INFO RSZ-0051] Resized 4141 instances: 140 up, 0 up match, 0 down, 4001 VT
+   cts: setup repaired after 2664 s
+   cts: slow  setup WNS    -33.8 ps, TNS    -6810.3 ps, hold WNS   -78.2 ps
+   cts: fast  setup WNS    157.5 ps, TNS        0.0 ps, hold WNS   -52.5 ps
+
+Global route
+------------
+
+Hold buffers went on the short branch of each path (``insert_hold_buffers`` at a margin of
+15 ps). Four rounds met hold at both corners. The sizing pass after them took back what
+their legalization cost setup, and more:
+
+.. code-block:: text
+
+   grt slews: slow  setup WNS    -77.3 ps, TNS   -58566.8 ps, hold WNS   -76.2 ps
+   [INFO RSZ-0051] Resized 4289 instances: 136 up, 0 up match, 0 down, 4153 VT
+   hold: round 0, 10136 endpoints under 15 ps, 10136 pins, 20113 delay buffers
+   hold: round 1, 428 endpoints under 15 ps, 428 pins, 499 delay buffers
+   hold: round 2, 6 endpoints under 15 ps, 6 pins, 7 delay buffers
+   hold: round 3, 1 endpoints under 15 ps, 1 pins, 1 delay buffers
+   grt hold: slow  setup WNS    -60.7 ps, TNS   -15865.8 ps, hold WNS    23.3 ps
+   grt hold: fast  setup WNS    172.2 ps, TNS        0.0 ps, hold WNS    15.0 ps
+   grt repaired: slow  setup WNS    -21.4 ps, TNS    -2732.2 ps, hold WNS    23.3 ps
+   grt repaired: fast  setup WNS    174.3 ps, TNS        0.0 ps, hold WNS     8.2 ps
+   route: global route left 0 congested gcells and setup WNS -21.4 ps
+
+Against r03 (setup -56.4 ps, hold +11.1 ps SS and -19.3 ps FF at the same point), setup is
+35 ps better and hold is met at both corners. The sizing pass took 7 ps of FF hold from
+the margin, as cells on short paths became faster.
