@@ -20,6 +20,11 @@ clock tree         47        setup -107.4 ps before and -33.8 ps after the repai
                              -78.2 ps SS, -52.5 ps FF (no hold repair)
 global route       65        0 overflow; setup -21.4 ps, hold +23.3 ps SS, +8.2 ps FF;
                              20,620 hold buffers
+detailed route     128       0 DRC, 0 unrouted; extracted setup -11.9 ps, hold +11.6 ps SS,
+                             -2.0 ps FF
+ECO                15        307 cells one VT faster, 15 one VT slower; no route
+finishing          7         setup +0.7 ps SS, hold +11.6 ps SS and +1.8 ps FF (func),
+                             +38.8 ps SS and +15.8 ps FF (shift)
 ================== ========= ==============================================================
 
 Placement repeats p02 to the figure, so the flow is deterministic at a pinned thread count.
@@ -63,3 +68,37 @@ their legalization cost setup, and more:
 Against r03 (setup -56.4 ps, hold +11.1 ps SS and -19.3 ps FF at the same point), setup is
 35 ps better and hold is met at both corners. The sizing pass took 7 ps of FF hold from
 the margin, as cells on short paths became faster.
+
+Detailed route and ECO
+----------------------
+
+The detailed route ended clean in 2 hours 7 minutes. Extracted, setup read 9.5 ps better
+than at global route, and FF hold 10.2 ps worse, which the global-route margin of 15 ps
+covered except for 2.0 ps. The ECO then changed threshold voltages only:
+
+.. code-block:: text
+
+   route: detailed route done after 7630 s
+   route: 0 DRC violations
+   eco before: slow  setup WNS    -11.9 ps, TNS     -156.9 ps, hold WNS    11.6 ps
+   eco before: fast  setup WNS    197.5 ps, TNS        0.0 ps, hold WNS    -2.0 ps
+   setup: round 0, 411 drivers on failing paths, 307 sped up, WNS 0.7 ps
+   hold: round 0, 28 drivers on short paths, 15 slowed, WNS 1.8 ps
+   hold: round 1, 2 drivers on short paths, 0 slowed, WNS 1.8 ps
+   eco estimate: slow  setup WNS      0.7 ps, TNS        0.0 ps, hold WNS    11.6 ps
+   eco estimate: fast  setup WNS    197.5 ps, TNS        0.0 ps, hold WNS     1.8 ps
+   eco: SLVT share 10.47 %
+   eco: done in 928 s
+
+The finishing stage extracted the result again in a session of its own and read the same
+figures, in both modes:
+
+.. code-block:: text
+
+   finish func: slow  setup WNS      0.7 ps, TNS        0.0 ps, hold WNS    11.6 ps
+   finish func: fast  setup WNS    197.5 ps, TNS        0.0 ps, hold WNS     1.8 ps
+   finish shift: slow  setup WNS   2401.1 ps, TNS        0.0 ps, hold WNS    38.8 ps
+   finish shift: fast  setup WNS   2615.5 ps, TNS        0.0 ps, hold WNS    15.8 ps
+
+``m01-layout.png`` and ``m01-layout-small.png`` are drawn from this run's GDS by
+``scripts/layout_picture.py``.
