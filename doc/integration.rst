@@ -9,8 +9,8 @@ and clocks, and close timing and test around them. The behaviour at the ports is
 in ``interface.rst``.
 
 Every measured figure is collected in the table under `Figures`_, with the run that made it,
-so that the table alone changes after a rebuild. The figures are those of run f02, which is
-not signed off (see ``runs/f02-rebuild-finish.rst``), except the outline.
+so that the table alone changes after a rebuild. The figures are those of run m01, one clean
+build (see ``runs/m01-clean-build.rst``), except where the table names another run.
 
 Views
 =====
@@ -240,10 +240,9 @@ table). The stall changes no result.
 Figures
 =======
 
-The figures below come from the final database of run f02, except the outline, which is
-given as the floorplan script now fixes it. After the final build, take each one from the
-same source for that build's run. An entry marked *estimate* rests on the SRAMs'
-typical-only models or their stated power.
+The figures below come from run m01, one ``make signoff`` from a fresh clone of commit
+83ed969. An entry marked *estimate* rests on the SRAMs' typical-only models or their stated
+power.
 
 .. list-table::
    :header-rows: 1
@@ -254,69 +253,74 @@ typical-only models or their stated power.
      - Run
      - Source
    * - Die outline
-     - 254.178 x 169.56 um (43,098 um\ :sup:`2`, 1.5:1), as the floorplan script fixes it for
-       the final build: a core of 612 rows by 4,627 sites and 2.16 um margins. f02 had the
-       first floorplan's 252.99 x 170.10 um.
-     - floorplan script (f02 had the old one)
+     - 254.178 x 169.56 um (43,098 um\ :sup:`2`, 1.5:1): a core of 612 rows by 4,627 sites
+       and 2.16 um margins
+     - m01
      - floorplan
    * - Keep-out open on M1 to M5
-     - x 233.83 to 252.99 um, y 0 to 19.16 um. The fixed outline moves it to x 235.02 to
-       254.18 um.
-     - f02
+     - x 235.02 to 254.18 um, y 0 to 19.16 um
+     - floorplan script
      - LEF
    * - Supply pins
      - 12 ``VDD`` and 12 ``VSS`` straps on M9, 1.6 um wide, at a 21.6 um pitch
-     - f02
+     - f02 (g01 changed only the M5 to M8 via stacks)
      - LEF
    * - Static IR drop
-     - ``VDD`` 0.93% (6.5 mV of 0.7 V), ``VSS`` 0.92% (6.4 mV), *estimate*
-     - f02
+     - ``VDD`` 1.18% (8.2 mV of 0.7 V), ``VSS`` 1.00% (7.0 mV), *estimate*
+     - m01
      - ir
    * - Power at the sustained workload
-     - 73.5 mW at TT in ``func``, of which 49.2 mW in the SRAMs and 1.1 mW leakage, *estimate*
-     - f02
+     - 74.0 mW at TT in ``func``, *estimate*
+     - m01
      - power
    * - ``clk`` insertion delay, SS / TT / FF
-     - 519.5 / 390.2 / 318.1 ps
-     - f02
+     - mean 532.9 / 401.7 / 328.9 ps, latest 560.7 / 421.7 / 352.1 ps
+     - m01
      - clocks
    * - ``clk`` skew, SS / TT / FF
-     - 39.7 / 32.7 / 33.1 ps
-     - f02 (read in v01)
-     - views
-   * - ``clk`` port registers off the mean, SS / TT / FF
-     - 19.8 / 16.7 / 15.2 ps (limit 47.2 ps)
-     - f02
+     - 46.2 / 34.3 / 35.9 ps
+     - m01
      - clocks
    * - ``pclk`` insertion delay, SS / TT / FF
-     - 104.4 / 76.7 / 61.4 ps
-     - f02
+     - mean 112.3 / 83.0 / 66.9 ps
+     - m01
      - clocks
    * - ``pclk`` skew, SS / TT / FF
-     - 9.3 / 6.9 / 5.4 ps
-     - f02 (read in v01)
-     - views
-   * - Block slack in ``func``
-     - setup -26.7 ps at SS, hold -36.5 ps at FF (not signed off)
+     - 6.4 / 6.9 / 7.5 ps
+     - m01
+     - clocks
+   * - ``clk`` port registers off the mean, SS / TT / FF
+     - 19.8 / 16.7 / 15.2 ps (limit 47.2 ps), not read again for m01
      - f02
-     - slack
+     - clocks
+   * - Block slack in ``func``, extracted
+     - setup +0.7 ps at SS; hold +11.6 ps at SS, +6.0 ps at TT, +1.8 ps at FF (the TT figure
+       from the TT timing model's session)
+     - m01
+     - finishing stage, views
+   * - Block slack in ``shift``, extracted
+     - hold +38.8 ps at SS, +15.8 ps at FF
+     - m01
+     - finishing stage
    * - Scan chain lengths
      - 710 or 711 flops (chains 0 to 14), 49 flops (chain 15)
-     - f02
+     - m01
      - scan
    * - Stall freeze at the pins
      - 1 cycle (limit 3)
-     - f02
+     - m01
      - bench
 
-The sources are the checks of the sign-off run on f02 (``signoff run``, its ``clocks``,
-``ir``, ``power``, ``slack`` and ``bench`` checks), the project's scan check, the abstract
-and the floorplan. Skew is read by the timing-model sessions of ``make views`` on f02's
-database (run v01), which count from an ideal edge at the pin, so their insertion delays read
-about 25 ps below the figures above at SS. The power check ran the sustained workload (one
-64x64 region of sixteen blocks with 32 seeds each and random stall) on the routed netlist at
-TT. The SRAMs' share of it comes from their typical Liberty and the specification's 4 mW
-per window macro and 5 mW for the source macro, so power and drop are estimates.
+The sources are the checks of the sign-off run on m01 (``signoff run``, its ``ir``,
+``power`` and ``bench`` checks), the project's clock check (``make check-clocks``, which
+counts from the edge at the input of the driving buffer), the project's scan check, the
+finishing stage's timing, the abstract and the floorplan. The timing-model sessions of
+``make views`` count from an ideal edge at the pin, so their insertion delays read about
+25 ps below the figures above at SS (508.2 ps mean at SS in m01). The power check ran the
+sustained workload (one 64x64 region of sixteen blocks with 32 seeds each and random stall)
+on the routed netlist at TT. The SRAMs' share of it comes from their typical Liberty and the
+specification's 4 mW per window macro and 5 mW for the source macro, so power and drop are
+estimates.
 
 Rebuilding the views
 ====================

@@ -102,3 +102,50 @@ figures, in both modes:
 
 ``m01-layout.png`` and ``m01-layout-small.png`` are drawn from this run's GDS by
 ``scripts/layout_picture.py``.
+
+Sign-off and the project's checks
+---------------------------------
+
+``signoff run`` (twelve threads) took 49 minutes, beside the views and the project's checks
+at two threads. The whole command took 5 hours 42 minutes and exited with status 2.
+
+.. code-block:: text
+
+   FAIL  slack        42 of 43 items passed, 814 s
+           fail pending/*: nothing fails under the pending row sarnen_me:slack: remove the row
+   FAIL  drc          3 of 4 items passed, 1605 s
+           fail pending/*: nothing fails under the pending row sarnen_me:drc: remove the row
+   FAIL  clocks       14 of 16 items passed, 2933 s
+           fail slew/func/TT: 78.84 ps (at most 60), u_cfg_regs.status[1]$_SDFF_PN0_/CLK; 1 of 10721 pins over
+           fail slew/shift/TT: 78.84 ps (at most 60), u_cfg_regs.status[1]$_SDFF_PN0_/CLK; 1 of 10721 pins over
+   figures: bench_stall_freeze_cycles=1 bench_block_cycles=1734 bench_half_cycles=163 synth_cells=89892 die_area_um2=43098 core_area_um2=41287 cell_area_um2=15600 wire_length_um=5.7137e+05 power_mw=74.061 period_ns=0.943 setup_slack_ns=0.000723 hold_slack_ns=0.002163 timed_endpoints=45267 exceptions=10 excepted_endpoints=744 max_delays_ns=5.943
+   SIGNOFF FAIL sarnen_me (not signed off): 24 passed; failed: drc, slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, electrical, ir, power, lvs, routing, gatesim, bench, mutants and
+coverage among them. Slack and drc failed only on the pending rows of f03 and f02, which
+named misses that m01 no longer has; the rows were removed. The clock slew miss is real.
+The register's leaf net ``net38910`` is driven by ``clock_level_delay38911`` (BUFx12f), a
+delay buffer of the tree stage's latency levelling, at (151.1, 18.5) um, while the net's 13
+loads span 29 x 79 um and the farthest sits at (126.0, 89.0) um. The levelling's
+``insert_buffer`` calls give no location. The lock check is not applicable here because the
+clone stands alone; CI runs it.
+
+The project's checks all passed on the final netlist and database:
+
+.. code-block:: text
+
+   FLOORPLAN PASS
+   SCAN PASS
+   slvt: 129186 cells counted, SLVT share 10.88 % against at most 25 %
+   SLVT PASS
+   XPROP PASS
+   MUTANT EQUIVALENT
+   CLOCKS PASS
+   VIEWS PASS
+   clocks: clk   slow   10664 registers, latency min 514.5 mean 532.9 max 560.7 ps, skew 46.2 ps
+   clocks: clk   typical  10664 registers, latency min 387.4 mean 401.7 max 421.7 ps, skew 34.3 ps
+   clocks: clk   fast   10664 registers, latency min 316.1 mean 328.9 max 352.1 ps, skew 35.9 ps
+   views func TT: 2 clocks, setup WNS 136.4 ps, hold WNS 6.0 ps
+
+The project's clock check judges insertion delay, skew and the SRAM clocks' lead, not slew,
+so it passes where sign-off's clock slew item does not.

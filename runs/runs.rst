@@ -208,3 +208,13 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - \-
      - \-
      - \-
+   * - m01
+     - same run: routed, VT-swap ECO, finished, sign-off (FAIL on one clock slew pin and two
+       stale pending rows)
+     - +0.7
+     - 0.0
+     - +1.8 (FF), +11.6 (SS)
+     - \-
+     - sign-off: none beyond a stock block
+     - 15,600
+     - 129,186
