@@ -1,5 +1,5 @@
 e02: VT-swap ECO and short-branch hold buffers, probed on earlier databases
-==========================================================================
+===========================================================================
 
 Two probes at four threads tried the stage scripts of commit 83ed969 on databases of the
 previous build before the rebuild started. Neither probe's database is used further.
