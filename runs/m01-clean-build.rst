@@ -149,3 +149,17 @@ The project's checks all passed on the final netlist and database:
 
 The project's clock check judges insertion delay, skew and the SRAM clocks' lead, not slew,
 so it passes where sign-off's clock slew item does not.
+
+Second sign-off on the same build
+---------------------------------
+
+``signoff run -j 12 --record`` ran again on m01's database with the two stale rows removed
+from ``signoff/pending`` (46 minutes):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 818 s
+   PASS  drc          3 of 3 items passed, 1552 s
+   SIGNOFF FAIL sarnen_me (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The one check that fails is the clock slew at ``u_cfg_regs.status[1]``'s clock pin at TT.
