@@ -23,7 +23,7 @@ STAMPS := build/stamps
 SYNTH := build/synth
 VIEWS := build/views
 
-.PHONY: all lint cases bench synth synth-units floorplan pdn place cts grt route eco finish views \
+.PHONY: all lint cases bench synth synth-units floorplan pdn place cts grt route clock_eco eco finish views \
         check-floorplan check-floorplan-bad check-scan check-scan-bad check-slvt check-slvt-bad check-xprop check-xprop-bad check-mutant-equivalence check-mutant-equivalence-bad \
         check-clocks check-clocks-bad ci signoff clean FORCE
 
@@ -77,7 +77,7 @@ synth-units: $(STAMPS)/synth.sha
 	python3 scripts/synth_report.py $(SYNTH)/reports/asap7/sarnen_me/units/synth_stat.txt
 
 # physical stages
-STAGES := floorplan pdn place cts grt route eco finish
+STAGES := floorplan pdn place cts grt route clock_eco eco finish
 STAGE_SCRIPTS := $(addprefix flow/scripts/,$(addsuffix .tcl,$(STAGES)))
 
 # Helpers that the stage scripts source. Name each one here, so that a change to a script
@@ -103,8 +103,9 @@ $(eval $(call stage,place,3_pdn.odb,4_place.odb))
 $(eval $(call stage,cts,4_place.odb,5_cts.odb))
 $(eval $(call stage,grt,5_cts.odb,5_grt.odb,hold_buffers.tcl))
 $(eval $(call stage,route,5_grt.odb,6_route.odb))
-$(eval $(call stage,eco,6_route.odb,6_eco.odb,hold_buffers.tcl))
-$(eval $(call stage,finish,6_eco.odb,7_final.odb))
+$(eval $(call stage,clock_eco,6_route.odb,6_clock.odb,routed_stage.tcl))
+$(eval $(call stage,eco,6_clock.odb,6_eco.odb,routed_stage.tcl))
+$(eval $(call stage,finish,6_eco.odb,7_final.odb,routed_stage.tcl))
 
 # side outputs of the place and finish stages
 $(FLOW)/4_gpl.odb: $(FLOW)/4_place.odb ;

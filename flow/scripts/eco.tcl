@@ -1,10 +1,11 @@
 # Timing ECO on the routed design
 
 set stage_start [clock seconds]
-set design_input 6_route.odb
+set design_input 6_clock.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] supplies.tcl]
+source [file join [file dirname [info script]] routed_stage.tcl]
 
 set block [ord::get_db_block]
 set reports [file join $build_dir reports]
@@ -18,24 +19,6 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
   write_spef $spef
   exit
-}
-
-proc elapsed {} {
-  return "[expr {[clock seconds] - $::stage_start}] s"
-}
-
-proc report_corners {step} {
-  foreach corner [sta::scenes] {
-    puts [format "%s: %-5s setup WNS %8.1f ps, TNS %10.1f ps, hold WNS %7.1f ps" $step $corner \
-      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-      [sta::worst_slack -min -scene $corner]]
-  }
-}
-
-proc read_parasitics {spef} {
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
-  }
 }
 
 # time the routed wires as extracted
@@ -201,12 +184,7 @@ set violations [check_placement -verbose]
 if {$violations > 0} {
   utl::error FLW 82 "$violations placement violations after the ECO"
 }
-if {![design_is_routed -verbose]} {
-  utl::error FLW 80 "nets are left unrouted after the ECO"
-}
-global_connect
-check_supplies
 
 # The finishing stage extracts the result and reports its timing.
-write_db [file join $build_dir 6_eco.odb]
+write_routed 6_eco.odb 80
 puts "eco: done in [elapsed]"

@@ -3,25 +3,7 @@
 set stage_start [clock seconds]
 set scripts [file dirname [info script]]
 
-proc elapsed {} {
-  return "[expr {[clock seconds] - $::stage_start}] s"
-}
-
-proc report_corners {step} {
-  foreach corner [sta::scenes] {
-    puts [format "%s: %-5s setup WNS %8.1f ps, TNS %10.1f ps, hold WNS %7.1f ps" $step $corner \
-      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-      [sta::worst_slack -min -scene $corner]]
-  }
-}
-
-# Read the extracted parasitics into every corner. Read once, the fast corner's hold
-# came out a few picoseconds off.
-proc read_parasitics {spef} {
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
-  }
-}
+source [file join $scripts routed_stage.tcl]
 
 # Report the final database in the mode that SME_MODE names and stop. The main session
 # starts one of these for scan shift, because setup.tcl reads one mode's constraints.

@@ -1,0 +1,126 @@
+# Clock repeaters on the routed design
+#
+# A register whose clock pin lies far from the buffer that drives its leaf net gets its
+# clock over a long wire, and the wire's resistance sets the slew at the pin. On m01 the
+# latency levelling left u_cfg_regs.status[1] 95.6 um from its driver, the rest of its leaf
+# net within 8 um, and its clock slew at TT read 78.8 ps against the limit of 60. A driver
+# two sizes larger or one VT faster took under 3 ps off, because the wire sets it.
+#
+# Each register or macro clock pin farther than the reach below from its driver gets a
+# buffer of its own halfway along the way, so that each half carries about a quarter of the
+# wire's delay. The new buffer is the tree's buffer, and it is legalized with every other
+# cell locked. Only the nets that changed lose their wires and are routed globally again,
+# but the detailed router then passes over the whole die: on m01's database its first pass
+# took 40 minutes at eight threads and left 477 violations for the later passes.
+
+set stage_start [clock seconds]
+set design_input 6_route.odb
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] supplies.tcl]
+source [file join [file dirname [info script]] routed_stage.tcl]
+
+set block [ord::get_db_block]
+set reports [file join $build_dir reports]
+file mkdir $reports
+
+proc microns {value} {
+  return [expr {$value / double([$::block getDbUnitsPerMicron])}]
+}
+
+set reach 80.0
+set tree_buffer BUFx12f_ASAP7_75t_L
+
+# clock pins of registers and macros beyond the reach, with their nets and drivers
+set far {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach pin [$net getITerms] {
+    set master [[$pin getInst] getMaster]
+    if {![$pin isInputSignal] || [regexp {^(BUF|INV|CKINV|ICG|HB)} [$master getName]]} {
+      continue
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set distance [microns [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]]
+    if {$distance > $reach} {
+      lappend far [list $pin $net $driver $distance \
+        [microns [expr {($pin_x + $driver_x) / 2}]] [microns [expr {($pin_y + $driver_y) / 2}]]]
+    }
+  }
+}
+puts "clock_eco: [llength $far] register clock pins farther than $reach um from their drivers"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set touched {}
+foreach entry $far {
+  lassign $entry pin net driver distance x y
+  set sta_pin [sta::find_pin [$pin getName]]
+  insert_buffer -buffer_cell $tree_buffer -load_pins [list $sta_pin] -location [list $x $y] \
+    -buffer_name clock_reach
+  set buffer_net [$pin getNet]
+  set buffer [[$buffer_net getFirstOutput] getInst]
+  puts [format "clock_eco: %s %.1f um from %s on %s, %s at (%.1f, %.1f) um" [$pin getName] \
+    $distance [[$driver getInst] getName] [$net getName] [$buffer getName] $x $y]
+  dict set touched [$net getName] $net
+  dict set touched [$buffer_net getName] $buffer_net
+}
+
+# Legalize the new buffers alone.
+if {[llength $far]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_reach* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clock_reach* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      puts [format "clock_eco: %s legalized at (%.1f, %.1f) um" [$inst getName] [microns $x] [microns $y]]
+    }
+  }
+}
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  utl::error FLW 91 "$violations placement violations after the clock repeaters"
+}
+estimate_parasitics -placement
+foreach entry $far {
+  set name [[lindex $entry 0] getName]
+  puts [format "clock_eco: %s slew at the slow corner on placement estimates %.1f ps" $name \
+    [get_property [sta::find_pin $name] slew_max]]
+}
+
+# Route the touched nets again, globally and then in detail.
+if {[dict size $touched]} {
+  source [file join [file dirname [info script]] routing_layers.tcl]
+  global_route -start_incremental
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  puts "clock_eco: [dict size $touched] nets routed globally after [elapsed]"
+  set drc_report [file join $reports clock_eco_drc.rpt]
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+  puts "clock_eco: detailed route done after [elapsed]"
+  set drc [count_violations $drc_report]
+  puts "clock_eco: $drc DRC violations"
+  if {$drc > 0} {
+    utl::error FLW 92 "$drc DRC violations after routing the clock repeaters"
+  }
+}
+write_routed 6_clock.odb 93
+puts "clock_eco: done in [elapsed]"

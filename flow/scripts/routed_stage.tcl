@@ -1,0 +1,50 @@
+# Procedures of the stages that work on the routed design: the clock repeaters, the timing
+# ECO and finishing. Each stage sets stage_start before it sources this file.
+
+proc elapsed {} {
+  return "[expr {[clock seconds] - $::stage_start}] s"
+}
+
+proc report_corners {step} {
+  foreach corner [sta::scenes] {
+    puts [format "%s: %-5s setup WNS %8.1f ps, TNS %10.1f ps, hold WNS %7.1f ps" $step $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner]]
+  }
+}
+
+# Read the extracted parasitics into every corner. Read once, the fast corner's hold
+# came out a few picoseconds off.
+proc read_parasitics {spef} {
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+}
+
+# the violations that the detailed router's report lists; the router writes the report
+# even when it is clean, so a missing one stops the stage
+proc count_violations {report} {
+  if {![file exists $report]} {
+    utl::error FLW 90 "the detailed router wrote no report $report"
+  }
+  set violations 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $file
+  return $violations
+}
+
+# Stop unless every net is routed and every supply pin is on its net, then write the
+# database.
+proc write_routed {name code} {
+  if {![design_is_routed -verbose]} {
+    utl::error FLW $code "nets are left unrouted before $name"
+  }
+  global_connect
+  check_supplies
+  write_db [file join $::build_dir $name]
+}
