@@ -21,20 +21,32 @@ proc read_parasitics {spef} {
   }
 }
 
-# the violations that the detailed router's report lists; the router writes the report
-# even when it is clean, so a missing one stops the stage
-proc count_violations {report} {
+# the violations that the detailed router's report lists, as pairs of their type and their
+# sources (nets, instance pins, obstructions); the router writes the report even when it is
+# clean, so a missing one stops the stage
+proc router_violations {report} {
   if {![file exists $report]} {
     utl::error FLW 90 "the detailed router wrote no report $report"
   }
-  set violations 0
+  set violations {}
+  set type ""
   set file [open $report]
   foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
+    set line [string trim $line]
+    if {[regexp {^violation type:\s*(.*)$} $line -> found]} {
+      if {$type ne ""} {
+        utl::error FLW 94 "violation $type in $report has no sources line"
+      }
+      set type $found
+    } elseif {[regexp {^srcs:\s*(.*)$} $line -> sources]} {
+      lappend violations [list $type [split [string trim $sources]]]
+      set type ""
     }
   }
   close $file
+  if {$type ne ""} {
+    utl::error FLW 94 "violation $type in $report has no sources line"
+  }
   return $violations
 }
 
