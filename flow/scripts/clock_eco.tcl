@@ -114,7 +114,7 @@ if {[dict size $touched]} {
   puts "clock_eco: [dict size $touched] nets routed globally after [elapsed]"
   set drc_report [file join $reports clock_eco_drc.rpt]
   file delete $drc_report
-  detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter 2 -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter 1 -verbose 1
   puts "clock_eco: detailed route done after [elapsed]"
 
   # Judge the violations on the touched nets and the new buffers alone. The router's passes
@@ -122,7 +122,10 @@ if {[dict size $touched]} {
   # are: on m01's database 477 after the first pass and 445 after the second, which left all
   # 393 M2 and 48 M1 metal spacing violations of the first, where sign-off's drc on the
   # same wires found no class beyond a stock block's. Those are counted here and left
-  # to sign-off's drc on the GDS. Two passes mend the shorts that the first one leaves.
+  # to sign-off's drc on the GDS. The router numbers its passes from 0 and runs through the
+  # one that -droute_end_iter names. Two passes mend the shorts that the first one leaves;
+  # a third stopped with DRT-1231 on the scan input of an untouched register, whose pin had
+  # no access point, since the router computes access for the pins near the changes alone.
   set buffers [lmap entry $far {[[[[lindex $entry 0] getNet] getFirstOutput] getInst] getName]}]
   set own 0
   set others {}
