@@ -218,3 +218,22 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - sign-off: none beyond a stock block
      - 15,600
      - 129,186
+   * - m02
+     - clock repeaters on m01's routed database, unbounded detailed route: stopped by hand
+       in the third pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - 445 (router, 441 in untouched wires)
+     - \-
+     - \-
+   * - m03
+     - as m02, the detailed route through pass 2: stopped with DRT-1231 in pass 2
+     - \-
+     - \-
+     - \-
+     - \-
+     - 445 (router, after pass 1)
+     - \-
+     - \-
