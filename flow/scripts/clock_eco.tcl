@@ -56,6 +56,7 @@ puts "clock_eco: [llength $far] register clock pins farther than $reach um from 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set touched {}
+set buffers {}
 foreach entry $far {
   lassign $entry pin net driver distance x y
   set sta_pin [sta::find_pin [$pin getName]]
@@ -67,6 +68,7 @@ foreach entry $far {
     $distance [[$driver getInst] getName] [$net getName] [$buffer getName] $x $y]
   dict set touched [$net getName] $net
   dict set touched [$buffer_net getName] $buffer_net
+  lappend buffers [$buffer getName]
 }
 
 # Legalize the new buffers alone.
@@ -126,7 +128,6 @@ if {[dict size $touched]} {
   # one that -droute_end_iter names. Two passes mend the shorts that the first one leaves;
   # a third stopped with DRT-1231 on the scan input of an untouched register, whose pin had
   # no access point, since the router computes access for the pins near the changes alone.
-  set buffers [lmap entry $far {[[[[lindex $entry 0] getNet] getFirstOutput] getInst] getName]}]
   set own 0
   set others {}
   foreach violation [router_violations $drc_report] {
