@@ -1,4 +1,4 @@
-m02 to m04: clock repeaters on m01's routed design
+m02 to m05: clock repeaters on m01's routed design
 ==================================================
 
 m01's one open item is the clock slew at ``u_cfg_regs.status[1]``'s clock pin, 78.84 ps at
@@ -87,8 +87,12 @@ m02          unbounded                            stopped by hand in the third p
 m03          through pass 2                       stopped in pass 2 with DRT-1231 on the
                                                   scan input of an untouched register, after
                                                   the same 477 and 445
-m04          through pass 1, then judged on the   see below
-             touched nets and the new buffers
+m04          through pass 1, then judged on the   the route ended after its two passes (477,
+             touched nets and the new buffers     then 445 violations, 71 minutes for the
+                                                  stage), and the judge stopped on a
+                                                  bracket slip in the line that gathered the
+                                                  new buffers' names
+m05          as m04, with the slip mended         see below
 ============ ==================================== ==========================================
 
 m03's stop is the one the sign-off command's notes on closing describe for an ECO's detailed
@@ -100,5 +104,8 @@ alone, and a later pass that rips up a net elsewhere finds a pin without an acce
    [INFO DRT-0195] Start 2nd optimization iteration.
    [ERROR DRT-1231] Pin u_half_stage.u_vertical.luma_sample_row\[105\]$_DFFE_PP_/SI does not have access point
 
-m04 stops the router after its second pass. The stage fails on any violation whose sources
-name a touched net or a new buffer, and counts the rest for sign-off's drc on the GDS.
+m04 and m05 stop the router after its second pass. The stage fails on any violation whose
+sources name a touched net or a new buffer, and counts the rest for sign-off's drc on the
+GDS. The judge was run on a report written by hand, with a violation on a touched net, one
+on a new buffer's pin and two elsewhere, and sorted them as intended; in m04 it never ran,
+since the line before it failed.

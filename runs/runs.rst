@@ -237,3 +237,13 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - 445 (router, after pass 1)
      - \-
      - \-
+   * - m04
+     - as m02, the detailed route through pass 1: the route ended, then the stage stopped on
+       a script error before its judge
+     - \-
+     - \-
+     - \-
+     - \-
+     - 445 (router, after pass 1)
+     - \-
+     - \-
