@@ -92,7 +92,10 @@ m04          through pass 1, then judged on the   the route ended after its two 
                                                   stage), and the judge stopped on a
                                                   bracket slip in the line that gathered the
                                                   new buffers' names
-m05          as m04, with the slip mended         see below
+m05          as m04, with the slip mended         the route ended after two passes (477,
+                                                  then 445, 68 minutes for the route), and
+                                                  the judge failed the stage (FLW 92) on 2
+                                                  V5 cut-spacing violations of net38910
 ============ ==================================== ==========================================
 
 m03's stop is the one the sign-off command's notes on closing describe for an ECO's detailed
@@ -109,3 +112,22 @@ sources name a touched net or a new buffer, and counts the rest for sign-off's d
 GDS. The judge was run on a report written by hand, with a violation on a touched net, one
 on a new buffer's pin and two elsewhere, and sorted them as intended; in m04 it never ran,
 since the line before it failed.
+
+m05's judge:
+
+.. code-block:: text
+
+   clock_eco: detailed route done after 4074 s
+   clock_eco: Lef58CutSpacingTable on net:net38910
+   clock_eco: Lef58CutSpacingTable on net:net38910
+   clock_eco: 443 Metal Spacing violations in untouched wires, left to sign-off's drc
+   clock_eco: 2 DRC violations on the touched nets and the new buffers
+   [ERROR FLW-0092] 2 DRC violations on the touched nets or the clock repeaters
+
+Both lie on V5 at y = 53.5 um, at x = 138.6 and 142.6 um, on the rerouted leaf net beside
+the new buffer ``clock_reach60778`` (legalized at 127.7, 53.7 um). The router's later
+passes, which would mend them, are the ones that stop on DRT-1231. No database was written,
+so the clock item stays open at m01's figure. Next steps, not yet run: compute pin access
+for every pin (``pin_access``) before the router, so that a third pass can rip up nets away
+from the changes, or route the new clock nets below V5 (M4 alone); or give the tree stage's
+levelling buffers a location, which mends the cause and needs a rebuild from the tree stage.

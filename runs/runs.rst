@@ -247,3 +247,13 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - 445 (router, after pass 1)
      - \-
      - \-
+   * - m05
+     - as m04, mended: the stage's judge failed it on 2 V5 cut-spacing violations of a touched
+       net
+     - \-
+     - \-
+     - \-
+     - \-
+     - 445 (router), 2 on touched nets
+     - \-
+     - \-
