@@ -100,10 +100,10 @@ endef
 $(eval $(call stage,floorplan,1_synth.odb,2_floorplan.odb))
 $(eval $(call stage,pdn,2_floorplan.odb,3_pdn.odb))
 $(eval $(call stage,place,3_pdn.odb,4_place.odb))
-$(eval $(call stage,cts,4_place.odb,5_cts.odb))
+$(eval $(call stage,cts,4_place.odb,5_cts.odb,clock_reach.tcl))
 $(eval $(call stage,grt,5_cts.odb,5_grt.odb,hold_buffers.tcl))
 $(eval $(call stage,route,5_grt.odb,6_route.odb))
-$(eval $(call stage,clock_eco,6_route.odb,6_clock.odb,routed_stage.tcl))
+$(eval $(call stage,clock_eco,6_route.odb,6_clock.odb,routed_stage.tcl clock_reach.tcl))
 $(eval $(call stage,eco,6_clock.odb,6_eco.odb,routed_stage.tcl))
 $(eval $(call stage,finish,6_eco.odb,7_final.odb,routed_stage.tcl))
 

@@ -24,33 +24,14 @@ set block [ord::get_db_block]
 set reports [file join $build_dir reports]
 file mkdir $reports
 
+source [file join [file dirname [info script]] clock_reach.tcl]
 proc microns {value} {
-  return [expr {$value / double([$::block getDbUnitsPerMicron])}]
+  return [clock_reach_microns $value]
 }
 
 set reach 80.0
 set tree_buffer BUFx12f_ASAP7_75t_L
-
-# clock pins of registers and macros beyond the reach, with their nets and drivers
-set far {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
-    continue
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  foreach pin [$net getITerms] {
-    set master [[$pin getInst] getMaster]
-    if {![$pin isInputSignal] || [regexp {^(BUF|INV|CKINV|ICG|HB)} [$master getName]]} {
-      continue
-    }
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set distance [microns [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]]
-    if {$distance > $reach} {
-      lappend far [list $pin $net $driver $distance \
-        [microns [expr {($pin_x + $driver_x) / 2}]] [microns [expr {($pin_y + $driver_y) / 2}]]]
-    }
-  }
-}
+set far [far_clock_pins $reach]
 puts "clock_eco: [llength $far] register clock pins farther than $reach um from their drivers"
 
 set_propagated_clock [all_clocks]

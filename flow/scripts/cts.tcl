@@ -193,6 +193,25 @@ for {set round 0} {$round < 3} {incr round} {
 estimate_parasitics -placement
 puts "cts: $level_buffers buffers level the registers"
 
+# Split the long leaf wires. On m01 the levelling left u_cfg_regs.status[1] 95.6 um from
+# the buffer that drove its leaf net, the other twelve loads within 8 um, and the routed
+# wire gave its clock pin 78.8 ps of slew at TT against the limit of 60; a larger driver took
+# under 3 ps off. Each register or macro clock pin farther than the reach below from its
+# driver gets a tree buffer halfway, placed here so that the later passes legalize it and
+# time it with the rest. The reach sits below m01's second far pin (86.4 um, 57.7 ps).
+source [file join [file dirname [info script]] clock_reach.tcl]
+set reach 60.0
+set far [far_clock_pins $reach]
+foreach entry $far {
+  lassign $entry pin net driver distance x y
+  insert_buffer -buffer_cell $tree_buffer -load_pins [list [sta::find_pin [$pin getName]]] \
+    -location [list $x $y] -buffer_name tree_reach
+  puts [format "cts: %s %.1f um from %s, a buffer at (%.1f, %.1f) um" [$pin getName] $distance \
+    [[$driver getInst] getName] $x $y]
+}
+puts "cts: [llength $far] register clock pins farther than $reach um from their drivers"
+estimate_parasitics -placement
+
 # Hang each SRAM gate back on the ungated tree so that its macro clock comes about 30 ps
 # ahead of the registers that write and read the macro. The lead gives the macro inputs
 # their 50 ps of hold and the read data more time. Each gate starts on the nearest buffer
