@@ -131,3 +131,8 @@ so the clock item stays open at m01's figure. Next steps, not yet run: compute p
 for every pin (``pin_access``) before the router, so that a third pass can rip up nets away
 from the changes, or route the new clock nets below V5 (M4 alone); or give the tree stage's
 levelling buffers a location, which mends the cause and needs a rebuild from the tree stage.
+
+The cure that landed is the third of these in another form: the tree stage now splits
+every register clock pin over 60 um from its driver before legalization, and run m06
+(``m06-clean-build.rst``) signed off with no clock pin over the slew limit. The repeater
+stage stays in the chain and found nothing to do there.

@@ -257,3 +257,22 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - 445 (router), 2 on touched nets
      - \-
      - \-
+   * - m06
+     - one make signoff from a fresh clone, far clock pins split in the tree stage: global
+       route
+     - -20.3
+     - -2,989.6
+     - +13.3 (FF), +22.0 (SS)
+     - 0
+     - \-
+     - \-
+     - \-
+   * - m06
+     - same run: routed, VT-swap ECO, finished, sign-off (SIGNOFF PASS)
+     - +0.5
+     - 0.0
+     - +2.9 (FF), +9.8 (SS)
+     - \-
+     - 0 (router); sign-off: none beyond a stock block
+     - 15,604
+     - 129,243
