@@ -122,5 +122,46 @@ tap) and the tree-buffer inputs of the ``u_half_stage`` gated branch were not re
 sign-off's slew item counts register and macro clock pins only, and the electrical check
 passed every pin against the kit's 320 ps.
 
+Release run
+-----------
+
+``signoff run signoff/sarnen_me.toml --release -j 14`` then ran on the same build from the
+repository, so that the lock check ran, with its own output folder (26 minutes):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  clocks       16 of 16 items passed, 1572 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sarnen_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Hand-off views
+--------------
+
+``make views`` wrote the views from the final database, and ``make check-views`` loaded
+each in the tool that consumes it: the abstract and the three timing models in OpenROAD
+with a one-instance top, the GDS in KLayout, and the netlist with each corner's SPEF and
+each mode's SDC in OpenSTA.
+
+.. code-block:: text
+
+   views: LEF macro sarnen_me, 254.18 x 169.56 um
+   views: supply pin VDD, 12 shapes on M9
+   views: signal pins west 372, north 37, east 66, south 117
+   views: obstructions on M1, M2, M3, M4, M5, M6, M7, M8
+   views: top sarnen_me_top linked, u_block is a sarnen_me
+   views: SS model, 594 pins, clocks clk and pclk, 988 arc sets, ports timed against clk 477 and pclk 61, area 43098.4 um2
+   views: GDS top sarnen_me, 254.18 x 169.56 um at (0.00, 0.00)
+   views: 257264 placed cells, 128014 of them filler, decap or tap; without layout: fakeram7_64x256, fakeram_256x128
+   views func SS: 2 clocks, setup WNS 0.5 ps, hold WNS 8.8 ps
+   views func TT: 2 clocks, setup WNS 132.8 ps, hold WNS 5.7 ps
+   views func FF: 2 clocks, setup WNS 193.4 ps, hold WNS 2.9 ps
+   views shift SS: 2 clocks, setup WNS 2424.0 ps, hold WNS 38.8 ps
+   views shift FF: 2 clocks, setup WNS 2626.2 ps, hold WNS 15.7 ps
+   VIEWS PASS
+
+The SRAMs have no layout in the kit, so the GDS holds them as empty cells, as sign-off's
+drc and lvs note.
+
 ``m06-layout.png`` and ``m06-layout-small.png`` are drawn from this run's GDS by
 ``scripts/layout_picture.py``.
