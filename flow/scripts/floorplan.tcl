@@ -97,6 +97,62 @@ foreach tie [dict keys $ties] {
   }
 }
 
+# Fold every clock gate that sits behind another gate into one gate on the outer gate's
+# clock: its enable becomes the AND of both enables. Both test pins carry scan_en, so
+# CLK & (EN1 | SE) & (EN2 | SE) = CLK & ((EN1 & EN2) | SE) and each register sees the same
+# pulses. The inner gate's pin then arrives with the outer gate's, one gate level earlier.
+proc clock_gate_driving {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match ICGx* [[[$pin getInst] getMaster] getName]]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+set and_master [$db findMaster AND2x2_ASAP7_75t_R]
+set folded 0
+set nested 1
+while {$nested} {
+  set nested 0
+  foreach inst [$block getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set outer [clock_gate_driving $clock_net]
+    if {$outer eq ""} {
+      continue
+    }
+    set nested 1
+    set and_gate [odb::dbInst_create $block $and_master clock_enable_fold_$folded]
+    set and_net [odb::dbNet_create $block clock_enable_fold_$folded]
+    [$and_gate findITerm A] connect [[$outer findITerm ENA] getNet]
+    [$and_gate findITerm B] connect [[$inst findITerm ENA] getNet]
+    [$and_gate findITerm Y] connect $and_net
+    [$inst findITerm ENA] disconnect
+    [$inst findITerm ENA] connect $and_net
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect [[$outer findITerm CLK] getNet]
+    incr folded
+  }
+}
+# an outer gate left with no load goes
+set unloaded 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm GCLK] getNet]
+  if {$clock_net eq "NULL" || ([llength [$clock_net getITerms]] == 1 && [llength [$clock_net getBTerms]] == 0)} {
+    odb::dbInst_destroy $inst
+    if {$clock_net ne "NULL"} {
+      odb::dbNet_destroy $clock_net
+    }
+    incr unloaded
+  }
+}
+puts "floorplan: $folded clock gates folded into the gate ahead of them, $unloaded gates left without a load removed"
+
 # Report the utilization that the swapped netlist gives the fixed core
 set cell_area 0.0
 set macro_area 0.0
