@@ -82,7 +82,7 @@ STAGE_SCRIPTS := $(addprefix flow/scripts/,$(addsuffix .tcl,$(STAGES)))
 
 # Helpers that the stage scripts source. Name each one here, so that a change to a script
 # that no stage reads (an ECO, say) leaves the stages as they are.
-SHARED_SCRIPTS := $(addprefix flow/scripts/,setup.tcl pins.tcl supplies.tcl scan_chains.tcl routing_layers.tcl)
+SHARED_SCRIPTS := $(addprefix flow/scripts/,setup.tcl stage.tcl stage_procs.tcl pins.tcl supplies.tcl scan_chains.tcl routing_layers.tcl)
 
 define stage
 $(STAMPS)/$(1).sha: $(FLOW)/$(2) flow/scripts/$(1).tcl $$(SHARED_SCRIPTS) $(addprefix flow/scripts/,$(4)) $(SDC) FORCE
@@ -105,7 +105,7 @@ $(eval $(call stage,grt,5_cts.odb,5_grt.odb,hold_buffers.tcl))
 $(eval $(call stage,route,5_grt.odb,6_route.odb))
 $(eval $(call stage,clock_eco,6_route.odb,6_clock.odb,routed_stage.tcl clock_reach.tcl))
 $(eval $(call stage,eco,6_clock.odb,6_eco.odb,routed_stage.tcl))
-$(eval $(call stage,finish,6_eco.odb,7_final.odb,routed_stage.tcl))
+$(eval $(call stage,finish,6_eco.odb,7_final.odb,routed_stage.tcl stream_gds.tcl))
 
 # side outputs of the place and finish stages
 $(FLOW)/4_gpl.odb: $(FLOW)/4_place.odb ;
@@ -125,7 +125,7 @@ global-place: $(STAMPS)/place.sha
 # sessions read every corner's parasitics, so they come last.
 VIEW_SESSIONS := gds layout SS TT FF func shift
 
-$(STAMPS)/views.sha: $(FLOW)/7_final.odb flow/views/write_views.tcl $(SDC) FORCE
+$(STAMPS)/views.sha: $(FLOW)/7_final.odb flow/views/write_views.tcl flow/scripts/stream_gds.tcl $(SDC) FORCE
 	$(call stamp,openroad -version; klayout -v)
 
 $(VIEWS)/sarnen_me.gds: $(STAMPS)/views.sha

@@ -16,13 +16,8 @@
 set stage_start [clock seconds]
 set design_input 6_route.odb
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] supplies.tcl]
+source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] routed_stage.tcl]
-
-set block [ord::get_db_block]
-set reports [file join $build_dir reports]
-file mkdir $reports
 
 source [file join [file dirname [info script]] clock_reach.tcl]
 proc microns {value} {

@@ -2,27 +2,10 @@
 
 set stage_start [clock seconds]
 set design_input 4_place.odb
-source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] supplies.tcl]
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-file mkdir [file join $build_dir reports]
-
-proc elapsed {} {
-  return "[expr {[clock seconds] - $::stage_start}] s"
-}
+source [file join [file dirname [info script]] stage.tcl]
 
 proc microns {value} {
   return [expr {$value / double($::dbu)}]
-}
-
-proc report_corners {step} {
-  foreach corner [sta::scenes] {
-    puts [format "%s: %-5s setup WNS %8.1f ps, TNS %10.1f ps, hold WNS %7.1f ps" $step $corner \
-      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-      [sta::worst_slack -min -scene $corner]]
-  }
 }
 
 # Size every clock gate up and move it to the middle of the pins it drives, so that each

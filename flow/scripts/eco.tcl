@@ -3,13 +3,8 @@
 set stage_start [clock seconds]
 set design_input 6_clock.odb
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] supplies.tcl]
+source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] routed_stage.tcl]
-
-set block [ord::get_db_block]
-set reports [file join $build_dir reports]
-file mkdir $reports
 set spef [file join $build_dir 6_eco_input.spef]
 
 # Extract in a session of its own and stop. Extraction rechains every routed wire and drops

@@ -5,6 +5,16 @@ set scripts [file dirname [info script]]
 
 source [file join $scripts routed_stage.tcl]
 
+# the final timing summary of one mode
+proc report_final {step} {
+  report_corners $step
+  report_clock_skew -setup
+  report_clock_skew -hold
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+}
+
 # Report the final database in the mode that SME_MODE names and stop. The main session
 # starts one of these for scan shift, because setup.tcl reads one mode's constraints.
 if {[info exists ::env(FINISH_REPORT)]} {
@@ -27,24 +37,15 @@ if {[info exists ::env(FINISH_REPORT)]} {
     puts "finish shift: check_setup lists only unconstrained data inputs, as scan_en selects SI"
   }
   read_parasitics [file join $build_dir 7_final.spef]
-  report_corners "finish $flow_mode"
-  report_clock_skew -setup
-  report_clock_skew -hold
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  report_checks -path_delay max -group_path_count 5 -format end
-  report_checks -path_delay min -group_path_count 5 -format end
+  report_final "finish $flow_mode"
   exit
 }
 
 # the ECO stage's database
 set design_input 6_eco.odb
 set ::clock_tree_built 1
-source [file join $scripts setup.tcl]
-source [file join $scripts supplies.tcl]
+source [file join $scripts stage.tcl]
 puts "finish: reading $design_input"
-set block [ord::get_db_block]
-set reports [file join $build_dir reports]
-file mkdir $reports
 
 # Fill the rows with the kit's filler and decap cells, in each threshold flavour, since a
 # gap beside an LVT cell takes an LVT filler.
@@ -74,52 +75,15 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical [file join $build_dir 7_final.v]
 
-# Drop the routing blockages from the DEF, because the stream would draw them as shapes.
-# The database keeps them.
+# Stream out with KLayout. The database keeps the routing blockages that the DEF loses.
+source [file join $scripts stream_gds.tcl]
 foreach blockage [$block getObstructions] {
   odb::dbObstruction_destroy $blockage
 }
 set def [file join $build_dir 7_final.def]
 write_def $def
-
-# Stream out with KLayout. The technology file names its LEFs from the DEF's folder, and
-# the fakeram macros have no layout in the kit, so they stay empty cells.
-set lefs [list [file join $platform_dir lef asap7_tech_1x_201209.lef]]
-set layouts {}
-foreach vt {R L SL} {
-  lappend lefs [file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
-  lappend layouts [file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds]
-}
-foreach macro $macro_masters {
-  lappend lefs [file join $platform_dir lef $macro.lef]
-}
-set lyt [file join $build_dir klayout.lyt]
-exec python3 [file join $::env(FLOW_HOME) util generate_klayout_tech.py] \
-  --template [file join $platform_dir KLayout asap7.lyt] --output $lyt \
-  --lef-files {*}$lefs --reference-dir $build_dir
-set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
-set gds [file join $build_dir 7_final.gds]
-file delete $gds
-set stream_log [file join $build_dir logs finish_stream.log]
-file mkdir [file dirname $stream_log]
-if {[catch {exec klayout -zz -rd design_name=$design_name -rd in_def=$def \
-    -rd in_files=[join $layouts] -rd seal_file= -rd out_file=$gds -rd tech_file=$lyt \
-    -rd layer_map= -r [file join $::env(FLOW_HOME) util def2stream.py] > $stream_log 2>@1} message]} {
-  utl::error FLW 71 "streaming failed, see $stream_log: $message"
-}
-if {![file exists $gds]} {
-  utl::error FLW 72 "no GDS was written, see $stream_log"
-}
-
-# Stop on a warning in the stream. KLayout drops a via that it cannot resolve with a warning
-# alone: every signal via when the technology file misses its LEFs, or a rotated via that
-# write_def leaves out of VIAS.
-set file [open $stream_log]
-set warnings [lsearch -all -inline -regexp [split [read $file] "\n"] {^Warning: (?!DEF UNITS)}]
-close $file
-if {[llength $warnings] > 0} {
-  utl::error FLW 74 "[llength $warnings] warnings in $stream_log, the first: [lindex $warnings 0]"
-}
+stream_gds $design_name $def [file join $build_dir 7_final.gds] $build_dir \
+  [file join $build_dir logs finish_stream.log] $macro_masters
 puts "finish: GDS written after [elapsed]"
 
 # extract with the platform's rules
@@ -132,12 +96,7 @@ puts "finish: extracted after [elapsed]"
 
 # final timing in functional mode
 set_propagated_clock [all_clocks]
-report_corners "finish func"
-report_clock_skew -setup
-report_clock_skew -hold
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
+report_final "finish func"
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {capacitance slew fanout} > [file join $reports final_paths.rpt]
 

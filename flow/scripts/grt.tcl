@@ -3,39 +3,14 @@
 set stage_start [clock seconds]
 set design_input 5_cts.odb
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] supplies.tcl]
-
-set reports [file join $build_dir reports]
-file mkdir $reports
-
-proc elapsed {} {
-  return "[expr {[clock seconds] - $::stage_start}] s"
-}
-
-proc report_corners {step} {
-  foreach corner [sta::scenes] {
-    puts [format "%s: %-5s setup WNS %8.1f ps, TNS %10.1f ps, hold WNS %7.1f ps" $step $corner \
-      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-      [sta::worst_slack -min -scene $corner]]
-  }
-}
+source [file join [file dirname [info script]] stage.tcl]
 
 # Run global routing and count the congested gcells that it reports, since the router
 # prints its overflow only in a table.
 proc route_globally {report args} {
   file delete $report
   global_route -congestion_report_file $report {*}$args
-  set overflow 0
-  if {[file exists $report]} {
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr overflow
-      }
-    }
-    close $file
-  }
+  set overflow [count_violations $report]
   puts "grt: global route leaves $overflow congested gcells after [elapsed]"
   set ::overflow $overflow
   return $overflow

@@ -2,8 +2,7 @@
 
 set stage_start [clock seconds]
 set design_input 2_floorplan.odb
-source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] supplies.tcl]
+source [file join [file dirname [info script]] stage.tcl]
 
 # connect supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

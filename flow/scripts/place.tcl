@@ -2,18 +2,10 @@
 
 set stage_start [clock seconds]
 set design_input 3_pdn.odb
-source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] supplies.tcl]
+source [file join [file dirname [info script]] stage.tcl]
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set density 0.60
 set port_buffer BUFx4f_ASAP7_75t_R
-file mkdir [file join $build_dir reports]
-
-proc elapsed {} {
-  return "[expr {[clock seconds] - $::stage_start}] s"
-}
 
 # Repair with scan_en and test_mode released from case analysis. Held constant, their
 # nets are skipped, so scan_en would keep one driver for every scan flop, and its slew

@@ -3,15 +3,7 @@
 set stage_start [clock seconds]
 set design_input 5_grt.odb
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] supplies.tcl]
-
-set reports [file join $build_dir reports]
-file mkdir $reports
-
-proc elapsed {} {
-  return "[expr {[clock seconds] - $::stage_start}] s"
-}
+source [file join [file dirname [info script]] stage.tcl]
 
 source [file join [file dirname [info script]] routing_layers.tcl]
 
@@ -32,16 +24,7 @@ detailed_route -output_drc $drc_report \
 puts "route: detailed route done after [elapsed]"
 
 # count the remaining violations
-set violations 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $report
-}
+set violations [count_violations $drc_report]
 puts "route: $violations DRC violations"
 if {![design_is_routed -verbose]} {
   utl::error FLW 61 "nets are left unrouted"

@@ -1,17 +1,7 @@
 # Procedures of the stages that work on the routed design: the clock repeaters, the timing
 # ECO and finishing. Each stage sets stage_start before it sources this file.
 
-proc elapsed {} {
-  return "[expr {[clock seconds] - $::stage_start}] s"
-}
-
-proc report_corners {step} {
-  foreach corner [sta::scenes] {
-    puts [format "%s: %-5s setup WNS %8.1f ps, TNS %10.1f ps, hold WNS %7.1f ps" $step $corner \
-      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-      [sta::worst_slack -min -scene $corner]]
-  }
-}
+source [file join [file dirname [info script]] stage_procs.tcl]
 
 # Read the extracted parasitics into every corner. Read once, the fast corner's hold
 # came out a few picoseconds off.

@@ -47,50 +47,14 @@ if {$view eq "gds"} {
   set work [file join $out gds_work]
   file mkdir $work
 
-  # Drop the routing blockages from the DEF, because the stream would draw them as shapes.
+  source [file join [file dirname [info script]] .. scripts stream_gds.tcl]
   foreach blockage [$block getObstructions] {
     odb::dbObstruction_destroy $blockage
   }
   set def [file join $work $design_name.def]
   write_def $def
-
-  # The technology file names its LEFs from the DEF's folder, and the fakeram macros have
-  # no layout in the kit, so they stay empty cells.
-  set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
-  set layouts {}
-  foreach vt {R L SL} {
-    lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    lappend layouts $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
-  }
-  foreach macro $macro_masters {
-    lappend lefs $platform/lef/$macro.lef
-  }
-  set lyt [file join $work klayout.lyt]
-  exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
-    --template $platform/KLayout/asap7.lyt --output $lyt \
-    --lef-files {*}$lefs --reference-dir $work
-  set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
   set gds [file join $out $design_name.gds]
-  file delete $gds
-  set stream_log [file join $out logs gds_stream.log]
-  file mkdir [file dirname $stream_log]
-  if {[catch {exec klayout -zz -rd design_name=$design_name -rd in_def=$def \
-      -rd in_files=[join $layouts] -rd seal_file= -rd out_file=$gds -rd tech_file=$lyt \
-      -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py > $stream_log 2>@1} message]} {
-    utl::error FLW 91 "streaming failed, see $stream_log: $message"
-  }
-  if {![file exists $gds]} {
-    utl::error FLW 92 "no GDS was written, see $stream_log"
-  }
-
-  # Stop on a warning in the stream, because KLayout drops a via it cannot resolve with a
-  # warning alone.
-  set file [open $stream_log]
-  set warnings [lsearch -all -inline -regexp [split [read $file] "\n"] {^Warning: (?!DEF UNITS)}]
-  close $file
-  if {[llength $warnings] > 0} {
-    utl::error FLW 93 "[llength $warnings] warnings in $stream_log, the first: [lindex $warnings 0]"
-  }
+  stream_gds $design_name $def $gds $work [file join $out logs gds_stream.log] $macro_masters
   file delete -force $work
   puts "views: GDS streamed to $gds"
   exit
