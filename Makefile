@@ -167,7 +167,8 @@ check-floorplan: $(FLOW)/4_place.odb
 	ODB=$(FLOW)/4_place.odb FLOORPLAN_ODB=$(FLOW)/2_floorplan.odb \
 	  openroad -threads $(THREADS) -exit $(CHECK_FLOORPLAN) 2>&1 | tee $(FLOW)/logs/check_floorplan.log
 
-# Show the check failing on a copy with one macro flipped and one flop in the keep-out
+# Show the check failing on a copy with one macro flipped, one flop in the keep-out, the die
+# stretched and one clock gate hung behind another
 check-floorplan-bad: $(FLOW)/4_place.odb
 	@mkdir -p $(FLOW)/logs
 	ODB=$(FLOW)/4_place.odb OUT=$(FLOW)/check_floorplan_bad.odb \
@@ -177,6 +178,8 @@ check-floorplan-bad: $(FLOW)/4_place.odb
 	  cat $(FLOW)/logs/check_floorplan_bad.log; echo "check-floorplan-bad: the check passed a broken floorplan"; exit 1; \
 	fi
 	grep -E "MISS|FLOORPLAN" $(FLOW)/logs/check_floorplan_bad.log
+	grep -q "MISS  .* behind another gate" $(FLOW)/logs/check_floorplan_bad.log \
+	  || { echo "check-floorplan-bad: no miss for the clock gate hung behind another"; exit 1; }
 	@echo "check-floorplan-bad: the check failed on the broken copy, as it must"
 
 # the project's own checks on the final netlist

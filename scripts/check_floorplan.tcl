@@ -460,6 +460,45 @@ if {$placement_name eq "global placement"} {
   }
 }
 
+# Clock gates: none behind another gate. The floorplan stage folds each gate whose clock
+# comes from another gate's output into the gate ahead of it, since every gate level delays
+# its registers' clock against the registers that compute its enable.
+set gates 0
+set nested {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      lappend nested "[$inst getName] behind [$driver getName]"
+      break
+    }
+    if {![is_repeater $driver]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+if {$gates == 0} {
+  miss "no clock gate found"
+} elseif {[llength $nested] == 0} {
+  pass "$gates clock gates, none behind another gate"
+} else {
+  miss "[llength $nested] of $gates clock gates behind another gate, the first: [lindex $nested 0]"
+}
+
 # routing layers: signals up to M7, supply pins on M9
 set top [$block getMaxRoutingLayer]
 set top_name [[$tech findRoutingLayer $top] getName]

@@ -29,5 +29,17 @@ set height [expr {round([$die dx] / 1.45)}]
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $height}]]
 puts [format "break: die stretched to %.2f x %.2f um" [expr {[$die dx] / 1000.0}] [expr {$height / 1000.0}]]
 
+# hang one clock gate behind another
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+lassign $gates outer inner
+[$inner findITerm CLK] disconnect
+[$inner findITerm CLK] connect [[$outer findITerm GCLK] getNet]
+puts "break: [$inner getName] hung behind [$outer getName]"
+
 write_db $::env(OUT)
 puts "break: wrote $::env(OUT)"
