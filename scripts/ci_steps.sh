@@ -64,8 +64,8 @@ floorplan_check() {
     openroad -threads "$flow_threads" -exit scripts/check_floorplan.tcl
 }
 
-# Show the floorplan check failing on a copy with a macro flipped, a flop in the keep-out
-# and the die stretched to 1.45:1
+# Show the floorplan check failing on a copy with a macro flipped, a flop in the keep-out,
+# the die stretched to 1.45:1 and one clock gate hung behind another
 floorplan_check_bad() {
   ODB=build/flow/4_gpl.odb OUT=$ci/floorplan_bad.odb \
     openroad -threads "$flow_threads" -exit tests/cases/check_floorplan/break_floorplan.tcl || return 1
@@ -75,7 +75,7 @@ floorplan_check_bad() {
     return 1
   fi
   grep -E "MISS|FLOORPLAN" $ci/floorplan_bad.log
-  for item in "die aspect" "in the keep-out" "window macro 1"; do
+  for item in "die aspect" "in the keep-out" "window macro 1" "behind another gate"; do
     if ! grep -q "MISS  .*$item" $ci/floorplan_bad.log; then
       echo "floorplan check: no miss for $item on the broken copy"
       return 1
