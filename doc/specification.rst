@@ -532,7 +532,12 @@ Clock structure
 ===============
 
 The ``clk`` pin is at the centre of the north edge. The die centre lies on a window macro, so
-the tree is rooted just above the macro row, at the centre of the registers. Clock gates sit
+the tree is rooted just above the macro row, at the centre of the registers. Synthesis gives
+each register group with an enable of its own a clock gate, which lands behind the RTL's gate
+on the global enable. The floorplan stage folds each gate that sits behind another into one
+gate on the outer gate's clock, whose enable is the AND of the two (both test pins carry
+``scan_en``), so that no clock gate sits behind another and each gate's clock pin is one gate
+level earlier. The floorplan check fails on a gate behind another. Clock gates sit
 beside the registers they drive. The SRAM clocks, each behind its own gate, arrive a few tens
 of picoseconds before the registers around them. This gives the read data time and gives the
 macro inputs their 50 ps of hold without a buffer on each of about 1,030 macro inputs. The
