@@ -93,12 +93,12 @@ proc refresh_timing {} {
   read_parasitics $::spef
 }
 
-# Speed up the cells of each failing setup path by one VT step, in rounds, where hold keeps
-# its guard, while the SLVT share stays under the cap.
-proc speed_setup_paths {rounds hold_guard slvt_cap} {
+# Speed up the cells of each setup path under the margin by one VT step, in rounds, where
+# hold keeps its guard, while the SLVT share stays under the cap.
+proc speed_setup_paths {margin rounds hold_guard slvt_cap} {
   set total 0
-  for {set round 0} {$round < $rounds && [sta::worst_slack -max] < 0} {incr round} {
-    set drivers [path_drivers max 0 5000]
+  for {set round 0} {$round < $rounds && [sta::worst_slack -max] < $margin} {incr round} {
+    set drivers [path_drivers max $margin 5000]
     set slvt_open [expr {[slvt_share] < $slvt_cap}]
     set swapped 0
     dict for {name pin} $drivers {
@@ -148,15 +148,17 @@ proc slow_hold_paths {margin setup_room rounds} {
   return $total
 }
 
-# Setup first, keeping 5 ps of hold on every cell that it speeds up and SLVT under 22%
-# against the limit of 25%, then hold, keeping 15 ps of setup on every cell that it slows,
-# which covers one VT step at SS. On f03 a room of 30 ps left the last short path at
-# -1.8 ps, its gate having 29.8 ps of setup.
+# Setup first, to a margin of 1 ps: on m07 the ECO stopped at 0 and sign-off read +0.03 ps,
+# and sign-off times port paths from another register than the flow does (4.9 ps apart on
+# m07, see hold_buffers.tcl). It keeps 5 ps of hold on every cell that it speeds up and
+# SLVT under 22% against the limit of 25%. Then hold, keeping 15 ps of setup on every cell
+# that it slows, which covers one VT step at SS. On f03 a room of 30 ps left the last short
+# path at -1.8 ps, its gate having 29.8 ps of setup.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set sped [speed_setup_paths 8 5 0.22]
+set sped [speed_setup_paths 1 8 5 0.22]
 puts "eco: $sped cells sped up for setup after [elapsed]"
 report_corners "eco setup"
 set slowed [slow_hold_paths 2 15 4]

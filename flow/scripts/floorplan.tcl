@@ -101,6 +101,8 @@ foreach tie [dict keys $ties] {
 # clock: its enable becomes the AND of both enables. Both test pins carry scan_en, so
 # CLK & (EN1 | SE) & (EN2 | SE) = CLK & ((EN1 & EN2) | SE) and each register sees the same
 # pulses. The inner gate's pin then arrives with the outer gate's, one gate level earlier.
+# The AND gate is named clock_enable_and_N and its output net clock_enable_fold_N: a Verilog
+# module holds instances and nets in one name space, so one name for both breaks the netlist.
 proc clock_gate_driving {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal] && [string match ICGx* [[[$pin getInst] getMaster] getName]]} {
@@ -124,7 +126,7 @@ while {$nested} {
       continue
     }
     set nested 1
-    set and_gate [odb::dbInst_create $block $and_master clock_enable_fold_$folded]
+    set and_gate [odb::dbInst_create $block $and_master clock_enable_and_$folded]
     set and_net [odb::dbNet_create $block clock_enable_fold_$folded]
     [$and_gate findITerm A] connect [[$outer findITerm ENA] getNet]
     [$and_gate findITerm B] connect [[$inst findITerm ENA] getNet]

@@ -54,7 +54,7 @@ estimate_parasitics -global_routing
 set hold_buffers [insert_hold_buffers 15 40 6 route_hold_delay \
   {global_route -start_incremental; estimate_parasitics -placement} \
   {detailed_placement; route_globally [file join $reports congestion_hold.rpt] -end_incremental
-   estimate_parasitics -global_routing}]
+   estimate_parasitics -global_routing} 10]
 puts "grt: $hold_buffers hold buffers after [elapsed]"
 report_corners "grt hold"
 

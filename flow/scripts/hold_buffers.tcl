@@ -11,14 +11,29 @@
 # path end on one pin, that pin has no setup room, but the short path's own input to the
 # last gate does: at f03, u_half_stage.u_sequencer.win_rd_row[6] had 29.8 ps of setup at
 # its D pin and 761 ps at the gate input that its short path enters by.
-proc insert_hold_buffers {margin setup_room rounds name {prepare {}} {finish {}}} {
+#
+# A path from an input port takes port_extra more margin. Its minimum input delay is 0 at
+# the register nearest the clock's mean arrival, which the constraints pick when they are
+# read, before any wire parasitics, while sign-off picks it on the extracted wires. On m07
+# the two registers lay 4.9 ps apart at SS: scan_in[6] to u_half_stage.u_vertical.
+# chroma_half_row[21]/SI read +4.2 ps of hold in the finishing stage and -0.7 ps at sign-off,
+# and the ECO's VT swaps cannot slow its port buffer, which is already the slowest VT.
+proc insert_hold_buffers {margin setup_room rounds name {prepare {}} {finish {}} {port_extra 0}} {
   set total 0
   for {set round 0} {$round < $rounds} {incr round} {
     # Take the endpoints and the pins of their paths before any other timing query, which
     # leaves the found paths stale and crashed OpenROAD in getProperty.
     set ends {}
     foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 20000 \
-        -endpoint_path_count 1 -slack_max $margin] {
+        -endpoint_path_count 1 -slack_max [expr {$margin + $port_extra}]] {
+      set wanted $margin
+      # a port's pin is the only startpoint without an instance part in its name
+      if {[string first / [get_full_name [get_property $path startpoint]]] < 0} {
+        set wanted [expr {$margin + $port_extra}]
+      }
+      if {[get_property $path slack] >= $wanted} {
+        continue
+      }
       # the startpoint, a clock pin or a port, takes no buffer
       set inputs {}
       foreach point [lrange [get_property $path points] 1 end] {
@@ -27,7 +42,7 @@ proc insert_hold_buffers {margin setup_room rounds name {prepare {}} {finish {}}
           set inputs [linsert $inputs 0 $pin]
         }
       }
-      lappend ends [get_property $path slack] $inputs
+      lappend ends [expr {[get_property $path slack] - ($wanted - $margin)}] $inputs
     }
 
     # For each endpoint, take the nearest input with room for the buffers that it needs,
