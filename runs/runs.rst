@@ -276,3 +276,41 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - 0 (router); sign-off: none beyond a stock block
      - 15,604
      - 129,243
+   * - m07
+     - one make signoff from a fresh clone, nested clock gates folded: global route
+     - -38.0
+     - -4,577.7
+     - +15.0 (FF), +18.3 (SS)
+     - 0
+     - \-
+     - \-
+     - \-
+   * - m07
+     - same run: routed, VT-swap ECO, finished, sign-off (SIGNOFF FAIL: AND gates named as
+       their nets; hold -0.74 ps SS on scan_in[6])
+     - +0.03
+     - 0.0
+     - +2.0 (FF), +4.2 (SS); sign-off -0.74 (SS)
+     - \-
+     - 0 (router); sign-off: none beyond a stock block
+     - 15,468
+     - 127,378
+   * - m08
+     - one make signoff from a fresh clone, gates folded with distinct names, port hold
+       margin: global route
+     - -38.0
+     - -4,622.2
+     - +15.0 (FF), +18.3 (SS)
+     - 0
+     - \-
+     - \-
+     - \-
+   * - m08
+     - same run: routed, VT-swap ECO, finished, sign-off (SIGNOFF PASS)
+     - +1.1
+     - 0.0
+     - +2.1 (FF), +10.6 (SS)
+     - \-
+     - 0 (router); sign-off: none beyond a stock block
+     - 15,495
+     - 127,750
