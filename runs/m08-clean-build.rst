@@ -82,6 +82,19 @@ of ``u_half_stage.u_accumulate``. The worst data slew rose to 0.312 ns at FF on
 ``_093659_/B``, 8 ps inside the limit; sign-off counts no pin over it. IR drop and power
 rest on the SRAMs' typical-only Liberty and are estimates, as sign-off notes.
 
+Release run
+-----------
+
+``signoff run signoff/sarnen_me.toml --release -j 14`` then ran on the same build from the
+repository, so that the lock check ran, with its own output folder (about 30 minutes):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  clocks       16 of 16 items passed, 1157 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sarnen_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The project's own checks
 ------------------------
 
