@@ -101,7 +101,7 @@ $(eval $(call stage,floorplan,1_synth.odb,2_floorplan.odb))
 $(eval $(call stage,pdn,2_floorplan.odb,3_pdn.odb))
 $(eval $(call stage,place,3_pdn.odb,4_place.odb))
 $(eval $(call stage,cts,4_place.odb,5_cts.odb,clock_reach.tcl))
-$(eval $(call stage,grt,5_cts.odb,5_grt.odb,hold_buffers.tcl))
+$(eval $(call stage,grt,5_cts.odb,5_grt.odb,hold_buffers.tcl scan_order.tcl))
 $(eval $(call stage,route,5_grt.odb,6_route.odb))
 $(eval $(call stage,clock_eco,6_route.odb,6_clock.odb,routed_stage.tcl clock_reach.tcl))
 $(eval $(call stage,eco,6_clock.odb,6_eco.odb,routed_stage.tcl))
@@ -158,29 +158,47 @@ check-views-bad: views
 	tail -n 3 build/checks/views_bad.log
 	@echo "check-views-bad: the check failed on the truncated LEF, as it must"
 
-# floorplan and scan targets on the placed design
+# Floorplan and scan targets. The placement items are judged on the placed design and the
+# chain items on the final one, because the global route stage orders the chains anew.
 CHECK_FLOORPLAN := scripts/check_floorplan.tcl
 CHECK_FLOORPLAN_CASES := tests/cases/check_floorplan
 
-check-floorplan: $(FLOW)/4_place.odb
+check-floorplan: $(FLOW)/4_place.odb $(FLOW)/7_final.odb
 	@mkdir -p $(FLOW)/logs
-	ODB=$(FLOW)/4_place.odb FLOORPLAN_ODB=$(FLOW)/2_floorplan.odb \
-	  openroad -threads $(THREADS) -exit $(CHECK_FLOORPLAN) 2>&1 | tee $(FLOW)/logs/check_floorplan.log
+	status=0; \
+	ITEMS=placement ODB=$(FLOW)/4_place.odb FLOORPLAN_ODB=$(FLOW)/2_floorplan.odb \
+	  openroad -threads $(THREADS) -exit $(CHECK_FLOORPLAN) 2>&1 | tee $(FLOW)/logs/check_floorplan.log || status=1; \
+	ITEMS=chains ODB=$(FLOW)/7_final.odb \
+	  openroad -threads $(THREADS) -exit $(CHECK_FLOORPLAN) 2>&1 | tee $(FLOW)/logs/check_floorplan_chains.log || status=1; \
+	exit $$status
 
-# Show the check failing on a copy with one macro flipped, one flop in the keep-out, the die
-# stretched and one clock gate hung behind another
-check-floorplan-bad: $(FLOW)/4_place.odb
+# Show the check failing on two broken copies: the placed design with one macro flipped, one
+# flop in the keep-out, the die stretched and one clock gate hung behind another, and the
+# final design with a reset-delay flop at the end of one chain and two flops of different
+# leaf clock nets swapped in another
+check-floorplan-bad: $(FLOW)/4_place.odb $(FLOW)/7_final.odb
 	@mkdir -p $(FLOW)/logs
 	ODB=$(FLOW)/4_place.odb OUT=$(FLOW)/check_floorplan_bad.odb \
 	  openroad -threads $(THREADS) -exit $(CHECK_FLOORPLAN_CASES)/break_floorplan.tcl
-	if ODB=$(FLOW)/check_floorplan_bad.odb FLOORPLAN_ODB=$(FLOW)/2_floorplan.odb \
+	if ITEMS=placement ODB=$(FLOW)/check_floorplan_bad.odb FLOORPLAN_ODB=$(FLOW)/2_floorplan.odb \
 	  openroad -threads $(THREADS) -exit $(CHECK_FLOORPLAN) > $(FLOW)/logs/check_floorplan_bad.log 2>&1; then \
 	  cat $(FLOW)/logs/check_floorplan_bad.log; echo "check-floorplan-bad: the check passed a broken floorplan"; exit 1; \
 	fi
 	grep -E "MISS|FLOORPLAN" $(FLOW)/logs/check_floorplan_bad.log
 	grep -q "MISS  .* behind another gate" $(FLOW)/logs/check_floorplan_bad.log \
 	  || { echo "check-floorplan-bad: no miss for the clock gate hung behind another"; exit 1; }
-	@echo "check-floorplan-bad: the check failed on the broken copy, as it must"
+	ODB=$(FLOW)/7_final.odb OUT=$(FLOW)/check_chains_bad.odb \
+	  openroad -threads $(THREADS) -exit $(CHECK_FLOORPLAN_CASES)/break_chains.tcl
+	if ITEMS=chains ODB=$(FLOW)/check_chains_bad.odb \
+	  openroad -threads $(THREADS) -exit $(CHECK_FLOORPLAN) > $(FLOW)/logs/check_chains_bad.log 2>&1; then \
+	  cat $(FLOW)/logs/check_chains_bad.log; echo "check-floorplan-bad: the check passed broken chains"; exit 1; \
+	fi
+	grep -E "MISS|FLOORPLAN" $(FLOW)/logs/check_chains_bad.log
+	grep -q "MISS  chain .* a reset-delay flop or synchronizer" $(FLOW)/logs/check_chains_bad.log \
+	  || { echo "check-floorplan-bad: no miss for the chain that ends on a reset-delay flop"; exit 1; }
+	grep -q "MISS  .* out of tree order" $(FLOW)/logs/check_chains_bad.log \
+	  || { echo "check-floorplan-bad: no miss for the chain with a leaf run split"; exit 1; }
+	@echo "check-floorplan-bad: the check failed on both broken copies, as it must"
 
 # the project's own checks on the final netlist
 FINAL_NETLIST := $(VIEWS)/sarnen_me.v
@@ -265,7 +283,7 @@ check-clocks-bad: $(CLOCKS_ODB)
 	done
 	@echo "check-clocks-bad: the check failed on the tight limits at every corner, as it must"
 
-PROJECT_CHECKS := check-floorplan check-scan check-slvt check-xprop check-mutant-equivalence check-clocks check-views
+PROJECT_CHECKS := check-floorplan check-floorplan-bad check-scan check-slvt check-xprop check-mutant-equivalence check-clocks check-views
 
 # Continuous integration, with the function checks beside the flow on threads of their own
 CI_FUNCTION_JOBS ?= 4

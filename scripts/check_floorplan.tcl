@@ -1,6 +1,20 @@
 # Floorplan and scan check
 
-set placed_db build/flow/4_place.odb
+# ITEMS=placement or ITEMS=chains judges one group alone. The global route stage orders the
+# chains anew after the clock tree, so their items are judged on the final database.
+set items all
+if {[info exists ::env(ITEMS)]} {
+  set items $::env(ITEMS)
+}
+if {$items ni {all placement chains}} {
+  puts "check_floorplan: ITEMS is $items, not all, placement or chains"
+  puts "FLOORPLAN FAIL"
+  exit 1
+}
+set judge_placement [expr {$items ne "chains"}]
+set judge_chains [expr {$items ne "placement"}]
+
+set placed_db [expr {$judge_placement ? "build/flow/4_place.odb" : "build/flow/7_final.odb"}]
 if {[info exists ::env(ODB)]} {
   set placed_db $::env(ODB)
 }
@@ -21,6 +35,11 @@ if {[info exists ::env(PLACEMENT)]} {
   if {$::env(PLACEMENT) eq "global"} {
     set placement_name "global placement"
   }
+}
+if {$placement_name eq "global placement" && !$judge_placement} {
+  puts "check_floorplan: ITEMS=chains on a database from global placement leaves nothing to judge"
+  puts "FLOORPLAN FAIL"
+  exit 1
 }
 
 set misses 0
@@ -51,7 +70,16 @@ proc overlap {a_low a_high b_low b_high} {
   return [expr {min($a_high, $b_high) > max($a_low, $b_low)}]
 }
 
-foreach file [list $placed_db $floorplan_db] {
+proc is_repeater {inst} {
+  set master [$inst getMaster]
+  return [expr {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]] && [llength [$master getMTerms]] == 4}]
+}
+
+set inputs [list $placed_db]
+if {$judge_placement} {
+  lappend inputs $floorplan_db
+}
+foreach file $inputs {
   if {![file exists $file]} {
     puts "check_floorplan: $file is missing"
     puts "FLOORPLAN FAIL"
@@ -59,23 +87,25 @@ foreach file [list $placed_db $floorplan_db] {
   }
 }
 
-# utilization of the current netlist at the floorplan, cells and macros over the core
-# without taps
-puts "check_floorplan: reading $floorplan_db"
-set floorplan [odb::dbDatabase_create]
-odb::read_db $floorplan $floorplan_db
-set block [[$floorplan getChip] getBlock]
-set dbu [$block getDbUnitsPerMicron]
-set area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER}} {
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+if {$judge_placement} {
+  # utilization of the current netlist at the floorplan, cells and macros over the core
+  # without taps
+  puts "check_floorplan: reading $floorplan_db"
+  set floorplan [odb::dbDatabase_create]
+  odb::read_db $floorplan $floorplan_db
+  set block [[$floorplan getChip] getBlock]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
   }
+  set core [$block getCoreArea]
+  set floorplan_utilization [expr {100 * $area / ([$core dx] * double([$core dy]))}]
+  odb::dbDatabase_destroy $floorplan
 }
-set core [$block getCoreArea]
-set floorplan_utilization [expr {100 * $area / ([$core dx] * double([$core dy]))}]
-odb::dbDatabase_destroy $floorplan
 
 puts "check_floorplan: reading $placed_db"
 read_db $placed_db
@@ -85,241 +115,337 @@ set tech [[ord::get_db] getTech]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-# cell and macro area after placement
-set area 0
-set macros {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER}} {
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-  }
-  if {[$master isBlock]} {
-    lappend macros $inst
-  }
-}
-
-# Report the utilization against the outline, which is fixed at RTL freeze and not
-# recomputed as the netlist moves, and judge the outline's aspect alone
-set die_aspect [expr {[$die dx] / double([$die dy])}]
-puts [format "check_floorplan: die %.2f x %.2f um (%.0f um2), aspect %.3f" [microns [$die dx]] \
-  [microns [$die dy]] [expr {[microns [$die dx]] * [microns [$die dy]]}] $die_aspect]
-puts [format "check_floorplan: core %.2f x %.2f um, aspect %.3f" [microns [$core dx]] [microns [$core dy]] \
-  [expr {[$core dx] / double([$core dy])}]]
-puts [format "check_floorplan: utilization of the current netlist %.1f%% at the floorplan (53%% at the frozen netlist), %.1f%% after %s" \
-  $floorplan_utilization [expr {100 * $area / ([$core dx] * double([$core dy]))}] $placement_name]
-if {abs($die_aspect - 1.5) <= 0.01} {
-  pass [format "die aspect %.3f (1.5 wanted)" $die_aspect]
-} else {
-  miss [format "die aspect %.3f, off 1.5 by more than 0.01" $die_aspect]
-}
-
-# Keep-out: 15 x 15 um at the south-east corner of the core and a 2 um halo
-set keepout [units 17]
-set keepout_west [expr {[$core xMax] - $keepout}]
-set keepout_north [expr {[$core yMin] + $keepout}]
-set inside 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[overlap [$box xMin] [$box xMax] $keepout_west [$core xMax]]
-      && [overlap [$box yMin] [$box yMax] [$core yMin] $keepout_north]} {
-    if {$inside < 5} {
-      puts "check_floorplan: [$inst getName] at [box_text $box] is in the keep-out"
+if {$judge_placement} {
+  # cell and macro area after placement
+  set area 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
-    incr inside
-  }
-}
-if {$inside == 0} {
-  pass "no instance in the 17 x 17 um keep-out"
-} else {
-  miss "$inside instances in the keep-out"
-}
-foreach layer {M1 M2 M3 M4 M5} {
-  set covered 0
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq $layer
-        && [$box xMin] <= $keepout_west && [$box xMax] >= [$core xMax]
-        && [$box yMin] <= [$core yMin] && [$box yMax] >= $keepout_north} {
-      set covered 1
+    if {[$master isBlock]} {
+      lappend macros $inst
     }
   }
-  if {$covered} {
-    pass "routing blockage on $layer covers the keep-out"
+
+  # Report the utilization against the outline, which is fixed at RTL freeze and not
+  # recomputed as the netlist moves, and judge the outline's aspect alone
+  set die_aspect [expr {[$die dx] / double([$die dy])}]
+  puts [format "check_floorplan: die %.2f x %.2f um (%.0f um2), aspect %.3f" [microns [$die dx]] \
+    [microns [$die dy]] [expr {[microns [$die dx]] * [microns [$die dy]]}] $die_aspect]
+  puts [format "check_floorplan: core %.2f x %.2f um, aspect %.3f" [microns [$core dx]] [microns [$core dy]] \
+    [expr {[$core dx] / double([$core dy])}]]
+  puts [format "check_floorplan: utilization of the current netlist %.1f%% at the floorplan (53%% at the frozen netlist), %.1f%% after %s" \
+    $floorplan_utilization [expr {100 * $area / ([$core dx] * double([$core dy]))}] $placement_name]
+  if {abs($die_aspect - 1.5) <= 0.01} {
+    pass [format "die aspect %.3f (1.5 wanted)" $die_aspect]
   } else {
-    miss "no routing blockage on $layer covers the keep-out"
+    miss [format "die aspect %.3f, off 1.5 by more than 0.01" $die_aspect]
   }
-}
-set wires 0
-foreach net [$block getNets] {
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      if {[$box isVia]} {
-        continue
-      }
-      if {[[$box getTechLayer] getRoutingLevel] <= 5
-          && [overlap [$box xMin] [$box xMax] $keepout_west [$core xMax]]
-          && [overlap [$box yMin] [$box yMax] [$core yMin] $keepout_north]} {
-        incr wires
-      }
-    }
-  }
-}
-if {$wires == 0} {
-  pass "no supply wire on M1 to M5 in the keep-out"
-} else {
-  miss "$wires supply wires on M1 to M5 in the keep-out"
-}
 
-# pin sides by prefix
-set sides {
-  win_ west src_ west
-  seed_ north stall north clk north rst_n north
-  res_ east
-  apb_ south pclk south presetn south scan_en south test_mode south scan_in south scan_out south
-}
-set wrong 0
-set counted {}
-foreach port [$block getBTerms] {
-  set name [$port getName]
-  if {[$port getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wanted ""
-  foreach {prefix side} $sides {
-    if {[string match $prefix* $name]} {
-      set wanted $side
-      break
-    }
-  }
-  set box [[lindex [$port getBPins] 0] getBBox]
-  if {[$box xMin] <= [$die xMin]} {
-    set side west
-  } elseif {[$box xMax] >= [$die xMax]} {
-    set side east
-  } elseif {[$box yMax] >= [$die yMax]} {
-    set side north
-  } elseif {[$box yMin] <= [$die yMin]} {
-    set side south
-  } else {
-    set side inside
-  }
-  dict incr counted $side
-  if {$side ne $wanted} {
-    if {$wrong < 5} {
-      puts "check_floorplan: $name is on the $side side, wanted $wanted"
-    }
-    incr wrong
-  }
-  if {$name eq "clk"} {
-    set offset [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0)}]
-    if {$offset <= 0.01 * [$die dx]} {
-      pass [format "clk at the north centre, %.2f um off" [microns $offset]]
-    } else {
-      miss [format "clk is %.2f um from the north centre" [microns $offset]]
-    }
-  }
-}
-if {$wrong == 0} {
-  pass "every pin on its side ([join [lmap {side count} $counted {format "%s %d" $side $count}] {, }])"
-} else {
-  miss "$wrong pins on the wrong side"
-}
-
-# Window macros: one row flush on the south edge, pairs Y, Cb, Cr from the west with
-# the even-word macro MY and the odd-word macro R0 around a 15 um channel
-set window {}
-set source {}
-foreach inst $macros {
-  set name [[$inst getMaster] getName]
-  if {$name eq "fakeram_256x128"} {
-    if {[regexp {g_ram\\\[([0-5])\\\]} [$inst getName] -> index]} {
-      dict set window $index $inst
-    } else {
-      miss "window macro [$inst getName] has no index in its name"
-    }
-  } elseif {$name eq "fakeram7_64x256"} {
-    lappend source $inst
-  }
-}
-if {[dict size $window] != 6 || [llength $source] != 1} {
-  miss "found [dict size $window] window macros and [llength $source] source macros, not 6 and 1"
-} else {
-  set previous_east [$core xMin]
-  set row_top 0
-  for {set index 0} {$index < 6} {incr index} {
-    set inst [dict get $window $index]
+  # Keep-out: 15 x 15 um at the south-east corner of the core and a 2 um halo
+  set keepout [units 17]
+  set keepout_west [expr {[$core xMax] - $keepout}]
+  set keepout_north [expr {[$core yMin] + $keepout}]
+  set inside 0
+  foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    set wanted [expr {$index % 2 ? "R0" : "MY"}]
-    set gap [expr {$index % 2 ? [units 15] : 0}]
-    set plane [lindex {Y Cb Cr} [expr {$index / 2}]]
+    if {[overlap [$box xMin] [$box xMax] $keepout_west [$core xMax]]
+        && [overlap [$box yMin] [$box yMax] [$core yMin] $keepout_north]} {
+      if {$inside < 5} {
+        puts "check_floorplan: [$inst getName] at [box_text $box] is in the keep-out"
+      }
+      incr inside
+    }
+  }
+  if {$inside == 0} {
+    pass "no instance in the 17 x 17 um keep-out"
+  } else {
+    miss "$inside instances in the keep-out"
+  }
+  foreach layer {M1 M2 M3 M4 M5} {
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq $layer
+          && [$box xMin] <= $keepout_west && [$box xMax] >= [$core xMax]
+          && [$box yMin] <= [$core yMin] && [$box yMax] >= $keepout_north} {
+        set covered 1
+      }
+    }
+    if {$covered} {
+      pass "routing blockage on $layer covers the keep-out"
+    } else {
+      miss "no routing blockage on $layer covers the keep-out"
+    }
+  }
+  set wires 0
+  foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        if {[[$box getTechLayer] getRoutingLevel] <= 5
+            && [overlap [$box xMin] [$box xMax] $keepout_west [$core xMax]]
+            && [overlap [$box yMin] [$box yMax] [$core yMin] $keepout_north]} {
+          incr wires
+        }
+      }
+    }
+  }
+  if {$wires == 0} {
+    pass "no supply wire on M1 to M5 in the keep-out"
+  } else {
+    miss "$wires supply wires on M1 to M5 in the keep-out"
+  }
+
+  # pin sides by prefix
+  set sides {
+    win_ west src_ west
+    seed_ north stall north clk north rst_n north
+    res_ east
+    apb_ south pclk south presetn south scan_en south test_mode south scan_in south scan_out south
+  }
+  set wrong 0
+  set counted {}
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wanted ""
+    foreach {prefix side} $sides {
+      if {[string match $prefix* $name]} {
+        set wanted $side
+        break
+      }
+    }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    if {[$box xMin] <= [$die xMin]} {
+      set side west
+    } elseif {[$box xMax] >= [$die xMax]} {
+      set side east
+    } elseif {[$box yMax] >= [$die yMax]} {
+      set side north
+    } elseif {[$box yMin] <= [$die yMin]} {
+      set side south
+    } else {
+      set side inside
+    }
+    dict incr counted $side
+    if {$side ne $wanted} {
+      if {$wrong < 5} {
+        puts "check_floorplan: $name is on the $side side, wanted $wanted"
+      }
+      incr wrong
+    }
+    if {$name eq "clk"} {
+      set offset [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0)}]
+      if {$offset <= 0.01 * [$die dx]} {
+        pass [format "clk at the north centre, %.2f um off" [microns $offset]]
+      } else {
+        miss [format "clk is %.2f um from the north centre" [microns $offset]]
+      }
+    }
+  }
+  if {$wrong == 0} {
+    pass "every pin on its side ([join [lmap {side count} $counted {format "%s %d" $side $count}] {, }])"
+  } else {
+    miss "$wrong pins on the wrong side"
+  }
+
+  # Window macros: one row flush on the south edge, pairs Y, Cb, Cr from the west with
+  # the even-word macro MY and the odd-word macro R0 around a 15 um channel
+  set window {}
+  set source {}
+  foreach inst $macros {
+    set name [[$inst getMaster] getName]
+    if {$name eq "fakeram_256x128"} {
+      if {[regexp {g_ram\\\[([0-5])\\\]} [$inst getName] -> index]} {
+        dict set window $index $inst
+      } else {
+        miss "window macro [$inst getName] has no index in its name"
+      }
+    } elseif {$name eq "fakeram7_64x256"} {
+      lappend source $inst
+    }
+  }
+  if {[dict size $window] != 6 || [llength $source] != 1} {
+    miss "found [dict size $window] window macros and [llength $source] source macros, not 6 and 1"
+  } else {
+    set previous_east [$core xMin]
+    set row_top 0
+    for {set index 0} {$index < 6} {incr index} {
+      set inst [dict get $window $index]
+      set box [$inst getBBox]
+      set wanted [expr {$index % 2 ? "R0" : "MY"}]
+      set gap [expr {$index % 2 ? [units 15] : 0}]
+      set plane [lindex {Y Cb Cr} [expr {$index / 2}]]
+      set problems {}
+      if {[$inst getOrient] ne $wanted} {
+        lappend problems "orientation [$inst getOrient], not $wanted"
+      }
+      if {[$box yMin] != [$core yMin]} {
+        lappend problems "not on the south edge of the core"
+      }
+      if {abs([$box xMin] - $previous_east - $gap) > [units 0.01]} {
+        lappend problems [format "%.2f um from its west neighbour, not %.0f" \
+          [microns [expr {[$box xMin] - $previous_east}]] [microns $gap]]
+      }
+      if {![$inst isFixed]} {
+        lappend problems "not fixed"
+      }
+      if {[llength $problems]} {
+        miss "window macro $index ($plane) [join $problems {, }]"
+      } else {
+        pass "window macro $index ($plane) $wanted at [box_text $box]"
+      }
+      set previous_east [$box xMax]
+      set row_top [expr {max($row_top, [$box yMax])}]
+    }
+
+    # source macro in the north-west, pins facing east, at least 14 um of rows above the row
+    set inst [lindex $source 0]
+    set box [$inst getBBox]
     set problems {}
-    if {[$inst getOrient] ne $wanted} {
-      lappend problems "orientation [$inst getOrient], not $wanted"
+    if {[$inst getOrient] ne "MY"} {
+      lappend problems "orientation [$inst getOrient], not MY"
     }
-    if {[$box yMin] != [$core yMin]} {
-      lappend problems "not on the south edge of the core"
+    if {[$box xMin] != [$core xMin] || [$core yMax] - [$box yMax] >= [units 0.27]} {
+      lappend problems "not flush in the north-west corner of the core"
     }
-    if {abs([$box xMin] - $previous_east - $gap) > [units 0.01]} {
-      lappend problems [format "%.2f um from its west neighbour, not %.0f" \
-        [microns [expr {[$box xMin] - $previous_east}]] [microns $gap]]
-    }
-    if {![$inst isFixed]} {
-      lappend problems "not fixed"
+    if {[$box yMin] - $row_top < [units 14]} {
+      lappend problems [format "%.2f um above the window row, under 14" [microns [expr {[$box yMin] - $row_top}]]]
     }
     if {[llength $problems]} {
-      miss "window macro $index ($plane) [join $problems {, }]"
+      miss "source macro [join $problems {, }]"
     } else {
-      pass "window macro $index ($plane) $wanted at [box_text $box]"
+      pass "source macro MY at [box_text $box]"
     }
-    set previous_east [$box xMax]
-    set row_top [expr {max($row_top, [$box yMax])}]
-  }
 
-  # source macro in the north-west, pins facing east, at least 14 um of rows above the row
-  set inst [lindex $source 0]
-  set box [$inst getBBox]
-  set problems {}
-  if {[$inst getOrient] ne "MY"} {
-    lappend problems "orientation [$inst getOrient], not MY"
-  }
-  if {[$box xMin] != [$core xMin] || [$core yMax] - [$box yMax] >= [units 0.27]} {
-    lappend problems "not flush in the north-west corner of the core"
-  }
-  if {[$box yMin] - $row_top < [units 14]} {
-    lappend problems [format "%.2f um above the window row, under 14" [microns [expr {[$box yMin] - $row_top}]]]
-  }
-  if {[llength $problems]} {
-    miss "source macro [join $problems {, }]"
-  } else {
-    pass "source macro MY at [box_text $box]"
-  }
-
-  # soft blockages at the three channel mouths
-  for {set pair 0} {$pair < 3} {incr pair} {
-    set west [[[dict get $window [expr {2 * $pair}]] getBBox] xMax]
-    set east [[[dict get $window [expr {2 * $pair + 1}]] getBBox] xMin]
-    set found 0
-    foreach blockage [$block getBlockages] {
-      set box [$blockage getBBox]
-      if {[$blockage isSoft] && [$box xMin] >= $west && [$box xMax] <= $east
-          && [$box yMax] >= $row_top - [units 1]} {
-        set found 1
+    # soft blockages at the three channel mouths
+    for {set pair 0} {$pair < 3} {incr pair} {
+      set west [[[dict get $window [expr {2 * $pair}]] getBBox] xMax]
+      set east [[[dict get $window [expr {2 * $pair + 1}]] getBBox] xMin]
+      set found 0
+      foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$blockage isSoft] && [$box xMin] >= $west && [$box xMax] <= $east
+            && [$box yMax] >= $row_top - [units 1]} {
+          set found 1
+        }
+      }
+      if {$found} {
+        pass "soft blockage at the mouth of channel [lindex {Y Cb Cr} $pair]"
+      } else {
+        miss "no soft blockage at the mouth of channel [lindex {Y Cb Cr} $pair]"
       }
     }
-    if {$found} {
-      pass "soft blockage at the mouth of channel [lindex {Y Cb Cr} $pair]"
-    } else {
-      miss "no soft blockage at the mouth of channel [lindex {Y Cb Cr} $pair]"
+  }
+
+  # Clock gates: none behind another gate. The floorplan stage folds each gate whose clock
+  # comes from another gate's output into the gate ahead of it, since every gate level delays
+  # its registers' clock against the registers that compute its enable.
+  set gates 0
+  set nested {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
     }
+    incr gates
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+      set driver NULL
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        lappend nested "[$inst getName] behind [$driver getName]"
+        break
+      }
+      if {![is_repeater $driver]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if {$gates == 0} {
+    miss "no clock gate found"
+  } elseif {[llength $nested] == 0} {
+    pass "$gates clock gates, none behind another gate"
+  } else {
+    miss "[llength $nested] of $gates clock gates behind another gate, the first: [lindex $nested 0]"
+  }
+
+  # routing layers: signals up to M7, supply pins on M9
+  set top [$block getMaxRoutingLayer]
+  set top_name [[$tech findRoutingLayer $top] getName]
+  if {$top_name eq "M7"} {
+    pass "max routing layer M7"
+  } else {
+    miss "max routing layer $top_name, not M7"
+  }
+  set routed 0
+  set high 0
+  set decoder [odb::new_dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    incr routed
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$code == $::odb::dbWireDecoder_TECH_VIA} {
+        set layer [[$decoder getTechVia] getTopLayer]
+      } elseif {$code in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                             $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+        set layer [$decoder getLayer]
+      } else {
+        continue
+      }
+      if {[$layer getRoutingLevel] > 7} {
+        incr high
+        break
+      }
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  if {$high == 0} {
+    pass "no signal wire above M7 on $routed routed nets"
+  } else {
+    miss "$high signal nets routed above M7"
+  }
+  set high 0
+  foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        set level [[$box getTechLayer] getRoutingLevel]
+        if {[$port getSigType] in {POWER GROUND}} {
+          if {[[$box getTechLayer] getName] ne "M9"} {
+            incr high
+          }
+        } elseif {$level > 7} {
+          incr high
+        }
+      }
+    }
+  }
+  if {$high == 0} {
+    pass "signal pins on M7 or below, supply pins on M9"
+  } else {
+    miss "$high pin shapes on the wrong layer"
   }
 }
 
 # scan chains, traced through buffers and inverters from each scan_in pin
-proc is_repeater {inst} {
-  set master [$inst getMaster]
-  return [expr {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]] && [llength [$master getMTerms]] == 4}]
-}
-
 proc scan_loads {net} {
   set loads {}
   foreach pin [$net getITerms] {
@@ -345,18 +471,18 @@ proc scan_loads {net} {
   return $loads
 }
 
+proc net_driver {net} {
+  set pin [$net getFirstOutput]
+  return [expr {$pin eq "NULL" ? "NULL" : [$pin getInst]}]
+}
+
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]]} {
       return [[lindex [$net getBTerms] 0] getName]
     }
-    set driver NULL
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "NULL"} {
       return none
     }
@@ -371,9 +497,29 @@ proc clock_root {inst} {
   return none
 }
 
+# nearest clock gate above a leaf clock net
+proc clock_gate {net} {
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return none
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    if {![is_repeater $driver]} {
+      return none
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return none
+}
+
 # Judge the chains only once they are stitched, which the place stage does after global
 # placement
-if {$placement_name eq "global placement"} {
+if {!$judge_chains} {
+  puts "check_floorplan: scan chains are judged on the final database, not here"
+} elseif {$placement_name eq "global placement"} {
   puts "check_floorplan: scan chains are stitched after global placement, not judged here"
 } else {
   set scan_flops {}
@@ -385,6 +531,12 @@ if {$placement_name eq "global placement"} {
   set chain_problems 0
   set lengths {}
   set pclk_chains 0
+  set leaf_nets {}
+  set leaf_runs 0
+  set run_limit 0
+  set total_crossings 0
+  set total_gate_crossings 0
+  set disordered {}
   for {set chain 0} {$chain < 16} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -420,14 +572,45 @@ if {$placement_name eq "global placement"} {
       lappend problems "mixes clocks [join [dict keys $domains] { and }]"
     }
     set domain [lindex [dict keys $domains] 0]
-    if {[llength $flops] && [regexp {_sync\.|reset_delay|in_reset_p} [[lindex $flops end] getName]]} {
-      lappend problems "ends on a synchronizer"
+    set last [lindex $flops end]
+    if {[llength $flops] && [regexp {_sync\.|reset_delay|in_reset_p} [$last getName]]} {
+      lappend problems "ends on [$last getName], a reset-delay flop or synchronizer"
     }
+
+    # count leaf crossings and gate crossings
+    set leaves {}
+    set crossings 0
+    set gate_crossings 0
+    set previous NULL
+    foreach inst $flops {
+      set leaf [[$inst findITerm CLK] getNet]
+      dict set leaves $leaf 1
+      dict set leaf_nets $leaf 1
+      if {$previous ne "NULL" && $leaf ne $previous} {
+        incr crossings
+        if {[clock_gate $leaf] ne [clock_gate $previous]} {
+          incr gate_crossings
+        }
+      }
+      set previous $leaf
+    }
+    puts [format "check_floorplan: chain %2d %-4s %5d flops, %4d leaves, %5d leaf crossings, %4d gate crossings" \
+      $chain $domain [llength $flops] [dict size $leaves] $crossings $gate_crossings]
+    incr total_crossings $crossings
+    incr total_gate_crossings $gate_crossings
+
+    # Allow one leaf run more than the chain has leaves, because keeping the chain end off
+    # a reset-delay flop can split one run.
+    set runs [expr {[llength $flops] ? $crossings + 1 : 0}]
+    incr leaf_runs $runs
+    incr run_limit [expr {[dict size $leaves] + 1}]
+    if {$runs > [dict size $leaves] + 1} {
+      lappend disordered $chain
+    }
+
     if {[llength $problems]} {
       miss "chain $chain [join $problems {, }]"
       incr chain_problems
-    } else {
-      puts [format "check_floorplan: chain %2d %-4s %5d flops" $chain $domain [llength $flops]]
     }
     if {$domain eq "pclk"} {
       incr pclk_chains
@@ -452,111 +635,22 @@ if {$placement_name eq "global placement"} {
   if {[llength $lengths] == 15} {
     set shortest [tcl::mathfunc::min {*}$lengths]
     set longest [tcl::mathfunc::max {*}$lengths]
-    if {$longest - $shortest <= max(1, 0.01 * $longest)} {
+    if {$longest - $shortest <= 1} {
       pass "clk chains balanced, $shortest to $longest flops"
     } else {
       miss "clk chains unbalanced, $shortest to $longest flops"
     }
   }
-}
 
-# Clock gates: none behind another gate. The floorplan stage folds each gate whose clock
-# comes from another gate's output into the gate ahead of it, since every gate level delays
-# its registers' clock against the registers that compute its enable.
-set gates 0
-set nested {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+  # tree order by leaf runs
+  if {[llength $disordered] == 0} {
+    pass "chains in tree order, $total_crossings leaf crossings over [dict size $leaf_nets] leaves,\
+      $total_gate_crossings between clock gates"
+  } else {
+    miss "[llength $disordered] chains out of tree order ([join $disordered {, }]), $leaf_runs leaf runs\
+      against at most $run_limit, $total_crossings leaf crossings over [dict size $leaf_nets] leaves,\
+      $total_gate_crossings between clock gates"
   }
-  incr gates
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
-    set driver NULL
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      break
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      lappend nested "[$inst getName] behind [$driver getName]"
-      break
-    }
-    if {![is_repeater $driver]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-if {$gates == 0} {
-  miss "no clock gate found"
-} elseif {[llength $nested] == 0} {
-  pass "$gates clock gates, none behind another gate"
-} else {
-  miss "[llength $nested] of $gates clock gates behind another gate, the first: [lindex $nested 0]"
-}
-
-# routing layers: signals up to M7, supply pins on M9
-set top [$block getMaxRoutingLayer]
-set top_name [[$tech findRoutingLayer $top] getName]
-if {$top_name eq "M7"} {
-  pass "max routing layer M7"
-} else {
-  miss "max routing layer $top_name, not M7"
-}
-set routed 0
-set high 0
-set decoder [odb::new_dbWireDecoder]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  incr routed
-  $decoder begin $wire
-  while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$code == $::odb::dbWireDecoder_TECH_VIA} {
-      set layer [[$decoder getTechVia] getTopLayer]
-    } elseif {$code in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
-                           $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-      set layer [$decoder getLayer]
-    } else {
-      continue
-    }
-    if {[$layer getRoutingLevel] > 7} {
-      incr high
-      break
-    }
-  }
-}
-odb::delete_dbWireDecoder $decoder
-if {$high == 0} {
-  pass "no signal wire above M7 on $routed routed nets"
-} else {
-  miss "$high signal nets routed above M7"
-}
-set high 0
-foreach port [$block getBTerms] {
-  foreach pin [$port getBPins] {
-    foreach box [$pin getBoxes] {
-      set level [[$box getTechLayer] getRoutingLevel]
-      if {[$port getSigType] in {POWER GROUND}} {
-        if {[[$box getTechLayer] getName] ne "M9"} {
-          incr high
-        }
-      } elseif {$level > 7} {
-        incr high
-      }
-    }
-  }
-}
-if {$high == 0} {
-  pass "signal pins on M7 or below, supply pins on M9"
-} else {
-  miss "$high pin shapes on the wrong layer"
 }
 
 if {$misses} {
