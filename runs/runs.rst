@@ -314,3 +314,22 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - 0 (router); sign-off: none beyond a stock block
      - 15,495
      - 127,750
+   * - h01
+     - measurement of m08's hold buffers by class and cause; no stage ran
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - h02 (x03)
+     - global route on m08's tree with the chains in tree order and delay cells at a 15 ps
+       margin
+     - -36.5
+     - -4,802.8
+     - +14.6 (FF), +25.0 (SS)
+     - 0
+     - \-
+     - \-
+     - \-
