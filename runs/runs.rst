@@ -333,3 +333,13 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - \-
      - \-
      - \-
+   * - h02 (x04)
+     - global route on m08's tree, chains in tree order, converged sizing with the scan
+       flop's VT free, delay cells at a 10 ps margin
+     - -20.6
+     - -456.2
+     - +10.0 (FF), +18.4 (SS)
+     - 0
+     - \-
+     - \-
+     - \-
