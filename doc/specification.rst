@@ -548,12 +548,26 @@ Scan
 ====
 
 Every register is a scan register except the reset synchronizers, the two plain registers
-behind the pclk reset synchronizer and the crossing synchronizers. Sixteen chains are stitched
-by placement, with the pclk domain on its own chain and the clk domain on the other fifteen.
-With 10,660 clk scan flops each clk chain holds 710 or 711 flops, about 3.6 us of shift
-at 5 ns (run p01). Clock gates take ``scan_en`` on their test pin, SRAM enables are held off while
-``scan_en`` is high, and ``test_mode`` bypasses the reset synchronizers. SLVT cells make up at
-most 25% of the count.
+behind the pclk reset synchronizer and the crossing synchronizers. Sixteen chains, with the
+pclk domain on its own chain and the clk domain on the other fifteen, are first stitched by
+placement and then ordered again once the clock tree is built. The new order follows the
+tree, so that two flops next to each other in a chain share a leaf clock net wherever they
+can, and each leaf net's flops form one run in a chain. A scan input launched from another
+leaf net, and worse from under another clock gate, sees the skew and the on-chip variation
+of the two clock paths below the point where they part, which a flop's clock-to-output alone
+does not cover (run h01). The scan pins keep their places, and a link longer than 20 um
+leaves its flop through a buffer, so that no functional output drives a long scan wire.
+With 10,660 clk scan flops each clk chain holds 710 or 711 flops, about 3.6 us of shift at
+5 ns (run p01). Clock gates take ``scan_en`` on their test pin, SRAM enables are held off
+while ``scan_en`` is high, and ``test_mode`` bypasses the reset synchronizers. SLVT cells make
+up at most 25% of the count.
+
+Hold is mended at global route by the kit's delay cells (HB1xp67 to HB4xp67) on the short
+branch of each path, to a margin of 10 ps, and of 20 ps on SRAM pins and on paths from input
+ports. The margins come from the movement of hold between global route and extraction on
+run m08, at its first percentile (about -7 ps on scan inputs, -6 ps on data pins, -9 ps on
+port paths and -20 ps on SRAM pins at FF). The ECO stage mends what extraction takes beyond
+them by threshold voltage swaps.
 
 
 Verification and sign-off

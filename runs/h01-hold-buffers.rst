@@ -271,6 +271,33 @@ more from FF to SS (2.1 times for HB4xp67 against 1.8 for BUFx2), so each picose
 hold that they buy at FF costs about two of setup at SS. In m08's flow the ``*xp*``
 pattern of ``setup.tcl`` kept all four out of use.
 
+The floor for release 1.2
+-------------------------
+
+The same checks give the fewest hold cells that the design can need once the chains follow
+the tree (h02) and the margins follow the table above: 10 ps, and 20 ps on SRAM pins and
+on port paths. Each endpoint is counted with the delay cells of the global-route stage,
+the fewest whose in-place delays at FF (12 ps for BUFx2, 14, 20, 26 and 32 ps for HB1xp67
+to HB4xp67) cover what it lacks. A scan pair's need follows from how its two registers share
+the tree:
+
+================================== ========= ================ ================ =========
+Scan pairs at FF                   Pairs     Under 10 ps      Cells a pair     Cells
+                                   (m08)                                       after h02
+================================== ========= ================ ================ =========
+different clock gates              5,235     4,972 (95%)      0.98             77 for 79
+one gate, two leaf nets            2,154     624 (29%)        0.29             217 for 748
+one leaf net                       3,304     0                0                0
+================================== ========= ================ ================ =========
+
+The chains of h02 cross between clock gates 79 times and between leaf nets of one gate 748
+times, so the scan inputs need about 294 cells. The other classes do not depend on the
+chains. At the new margins D pins need 1,990 cells on 1,990 endpoints, port paths 829 on
+438 and SRAM pins 476 on 474. The floor is therefore about 3,590 cells, against 18,933 in
+m08 and the cap of 6,000. It rests on the checks before the global-route stage's setup
+repair, whose VT swaps make some short paths faster, and on estimated in-place delays, so it
+is an estimate and not a bound.
+
 What was not checked
 --------------------
 

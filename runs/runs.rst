@@ -343,3 +343,23 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - \-
      - \-
      - \-
+   * - m09
+     - one make signoff from a fresh clone with no override, chains in tree order, delay
+       cells, converged sizing: global route
+     - +4.0
+     - 0.0
+     - +9.7 (FF), +18.4 (SS)
+     - 0
+     - \-
+     - \-
+     - \-
+   * - m09
+     - same run: routed, VT-swap ECO, finished, sign-off (SIGNOFF FAIL: hold -0.34 ps SS on
+       scan_in[14]; slew 0.3282 ns at FF on nine pins)
+     - +2.4
+     - 0.0
+     - +2.3 (FF), -0.34 (SS)
+     - \-
+     - 0 (router); sign-off: none beyond a stock block
+     - 14,421
+     - 112,629
