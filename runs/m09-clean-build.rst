@@ -117,8 +117,8 @@ The 15,121 fewer cells are the hold cells (15,265 fewer) less the hop buffers an
 repair cells that moved. The 3,668 hold cells lie 2% over the floor of about 3,590 that h01
 derives, which counts from the checks before the stage's setup repair with estimated delays,
 so that miss is listed in ``signoff/pending`` as well. The SLVT share rose by 7 points with
-the converged sizing, inside the limit of 25%. IR drop and power rest on the SRAMs' typical-
-only Liberty and are estimates.
+the converged sizing, inside the limit of 25%. IR drop and power rest on the SRAMs'
+typical-only Liberty and are estimates.
 
 The project's own checks
 ------------------------
