@@ -90,6 +90,20 @@ set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 puts "grt: $hold_buffers hold cells after [elapsed]"
 report_corners "grt hold"
 
+# Mend slews again, since the bounded setup repair's gate clones load nets that the first
+# repair left within its margin. On m09 three clones took net36560 (49 loads over two
+# clusters 20 um apart) to 294.6 ps at FF on the global routes, over the margin's 272 ps,
+# and extraction read 328 ps against the limit of 320. The sizing passes below clone no
+# gate, and they come after this repair so that setup is repaired last.
+unset_case_analysis $test_pins
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis [expr {$flow_mode eq "shift"}] $test_pins
+global_route -start_incremental
+detailed_placement
+route_globally [file join $reports congestion_hold_slew.rpt] -end_incremental
+estimate_parasitics -global_routing
+report_corners "grt hold slews"
+
 # Size for setup again, since at r03 the legalized hold buffers took setup from -39.9 to
 # -56.4 ps, in up to three passes while a pass still gains 2 ps. Each bounded pass gained
 # about 20 ps on h02. The passes keep every buffer, so that they take no hold cell out.

@@ -249,9 +249,15 @@ proc scan_crossings {flops} {
 # so that the flop's functional paths do not drive the long wire. At the first reorder of
 # m08's tree, the hops to chain ends at the south edge (up to 249 um) took setup at global
 # route from -88 to -330 ps.
+# A chain's first link, from its scan_in port buffer, gets one too. On m09 the port buffer
+# of scan_in[14] drove its first flop over a long wire with no cell between: global route
+# estimated that wire at 66.1 ps at SS and extraction at 47.6 ps, so the hold step saw
+# +22.1 ps and left it, and sign-off read -0.34 ps. The hop's cell delay does not depend
+# on the wire estimate.
 proc scan_hop {net place} {
   set driver [scan_driver $net]
-  if {$driver eq "NULL" || ![scan_is_flop [$driver getInst]]} {
+  if {$driver eq "NULL"
+      || !([scan_is_flop [$driver getInst]] || [scan_is_repeater [$driver getInst]])} {
     return $net
   }
   set from [scan_location [$driver getInst]]
