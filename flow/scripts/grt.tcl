@@ -90,20 +90,6 @@ set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 puts "grt: $hold_buffers hold cells after [elapsed]"
 report_corners "grt hold"
 
-# Mend slews again, since the bounded setup repair's gate clones load nets that the first
-# repair left within its margin. On m09 three clones took net36560 (49 loads over two
-# clusters 20 um apart) to 294.6 ps at FF on the global routes, over the margin's 272 ps,
-# and extraction read 328 ps against the limit of 320. The sizing passes below clone no
-# gate, and they come after this repair so that setup is repaired last.
-unset_case_analysis $test_pins
-repair_design -slew_margin 15 -cap_margin 15
-set_case_analysis [expr {$flow_mode eq "shift"}] $test_pins
-global_route -start_incremental
-detailed_placement
-route_globally [file join $reports congestion_hold_slew.rpt] -end_incremental
-estimate_parasitics -global_routing
-report_corners "grt hold slews"
-
 # Size for setup again, since at r03 the legalized hold buffers took setup from -39.9 to
 # -56.4 ps, in up to three passes while a pass still gains 2 ps. Each bounded pass gained
 # about 20 ps on h02. The passes keep every buffer, so that they take no hold cell out.
@@ -120,6 +106,30 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {$after >= 0 || $after - $before < 2} {
     break
   }
+}
+report_corners "grt sized"
+
+# Mend slews again. The bounded setup repair's gate clones and the sizing passes' larger
+# loads grow nets that the first repair left within its margin: on m09 they took net36560
+# (49 loads over two clusters 20 um apart) to 294.6 ps at FF on the global routes, over the
+# margin's 272 ps, and extraction read 328 ps against the limit of 320. A repair placed
+# before the sizing passes found the net at 272 ps or less, and the passes took it to
+# 305.7 ps. A last bounded pass mends any setup that the new buffers cost.
+unset_case_analysis $test_pins
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis [expr {$flow_mode eq "shift"}] $test_pins
+global_route -start_incremental
+detailed_placement
+route_globally [file join $reports congestion_final_slew.rpt] -end_incremental
+estimate_parasitics -global_routing
+report_corners "grt slews again"
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -skip_last_gasp -max_iterations 200
+  global_route -start_incremental
+  detailed_placement
+  route_globally [file join $reports congestion_final_sized.rpt] -end_incremental
+  estimate_parasitics -global_routing
 }
 report_corners "grt repaired"
 report_check_types -max_slew -max_capacitance -violators
