@@ -363,3 +363,13 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - 0 (router); sign-off: none beyond a stock block
      - 14,421
      - 112,629
+   * - h03
+     - global route on m09's tree at commit 2af974e: a hop cell on each chain's first link, a
+       second slew repair after the hold cells (net36560 still 305.7 ps at FF at the end)
+     - +3.3
+     - 0.0
+     - +9.7 (FF), +18.2 (SS)
+     - 0
+     - \-
+     - \-
+     - \-
