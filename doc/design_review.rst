@@ -248,14 +248,16 @@ by their plusarg.
        transform and tile diagonal of the half-sample stage) are read and mended at their
        cause. After three missed attempts, one build with ``GRT_ACCEPT=1`` is recorded and
        the miss is listed in ``signoff/pending``.
-     - Runs h02 (global-route stage experiments on the tree of m08) and m09 (release build)
+     - Runs h02 (global-route stage experiments on the tree of m08), m09 and m10 (builds without
+       ``GRT_ACCEPT``: +4.0 and +5.0 ps at global route)
    * - H3
      - A release goal of setup no worse than +1.1 ps lies on the margin of 1 ps at which the
        ECO stops, so a sound build can miss it by a fraction of a picosecond.
      - minor
      - Setup must be at least 0 at sign-off. The ECO keeps its margin of 1 ps, and the
        figure is reported beside that of m08.
-     - Sign-off setup slack of m09, reported beside the +1.05 ps of m08
+     - Sign-off setup slack of m10 (+8.1 ps), reported beside the +1.05 ps of m08 in
+       ``runs/m10-clean-build.rst``
    * - H4
      - The target of 6,000 hold cells in the plan is not derived. At FF a scan connection
        from Q to SI between two flops on one leaf clock net keeps about +20 ps of hold from

@@ -9,8 +9,8 @@ and clocks, and close timing and test around them. The behaviour at the ports is
 in ``interface.rst``.
 
 Every measured figure is collected in the table under `Figures`_, with the run that made it,
-so that the table alone changes after a rebuild. The figures are those of run m09, one clean
-build (see ``runs/m09-clean-build.rst``), except where the table names another run.
+so that the table alone changes after a rebuild. The figures are those of run m10, one clean
+build (see ``runs/m10-clean-build.rst``), except where the table names another run.
 
 Views
 =====
@@ -240,11 +240,9 @@ table). The stall changes no result.
 Figures
 =======
 
-The figures below come from run m09, one ``make signoff`` from a fresh clone of commit
-133664e, whose sign-off gave SIGNOFF FAIL on two items (hold -0.34 ps at SS on one path from
-``scan_in[14]``, and 0.3282 ns of slew at FF on nine pins of one net). Release 1.1 (run
-m08, commit d92cc7e) is the signed-off design. An entry marked *estimate* rests on the SRAMs' typical-only models or their stated
-power.
+The figures below come from run m10, one ``make signoff`` from a fresh clone of commit
+3c4dcd2, the build of release 1.2; its ``--release`` run gave SIGNOFF PASS. An entry
+marked *estimate* rests on the SRAMs' typical-only models or their stated power.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +255,7 @@ power.
    * - Die outline
      - 254.178 x 169.56 um (43,098 um\ :sup:`2`, 1.5:1): a core of 612 rows by 4,627 sites
        and 2.16 um margins
-     - m09
+     - m10
      - floorplan
    * - Keep-out open on M1 to M5
      - x 235.02 to 254.18 um, y 0 to 19.16 um
@@ -269,56 +267,56 @@ power.
      - LEF
    * - Static IR drop
      - ``VDD`` 1.32% (9.2 mV of 0.7 V), ``VSS`` 1.03% (7.2 mV), *estimate*
-     - m09
+     - m10
      - ir
    * - Power at the sustained workload
      - 73.7 mW at TT in ``func``, *estimate*
-     - m09
+     - m10
      - power
    * - ``clk`` insertion delay, SS / TT / FF
-     - mean 445.9 / 334.6 / 272.8 ps, latest 468.0 / 349.8 / 289.9 ps
-     - m09
+     - mean 445.5 / 334.2 / 272.5 ps, latest 468.5 / 352.1 / 291.6 ps
+     - m10
      - clocks
    * - ``clk`` skew, SS / TT / FF
-     - 45.7 / 28.4 / 30.8 ps
-     - m09
+     - 47.2 / 31.5 / 32.1 ps
+     - m10
      - clocks
    * - ``pclk`` insertion delay, SS / TT / FF
-     - mean 107.7 / 79.2 / 63.5 ps
-     - m09
+     - mean 108.0 / 79.4 / 63.6 ps
+     - m10
      - clocks
    * - ``pclk`` skew, SS / TT / FF
-     - 7.5 / 5.6 / 5.0 ps
-     - m09
+     - 7.7 / 5.8 / 5.2 ps
+     - m10
      - clocks
-   * - ``clk`` port registers off the mean at SS
-     - 23.6 ps (limit 45.7 ps), from sign-off's port skew; TT and FF were not read on m09
-     - m09
+   * - ``clk`` port registers off the mean
+     - 24.1 / 13.7 / 11.2 ps at SS / TT / FF (limit 47.15 ps), from sign-off's
+       port skew
+     - m10
      - clocks
    * - Block slack in ``func``, extracted
-     - setup +2.4 ps at SS; hold -0.34 ps at SS (one path from ``scan_in[14]``), +10.0 ps at TT,
-       +2.3 ps at FF
-     - m09
+     - setup +8.1 ps at SS; hold +17.9 ps at SS, +12.5 ps at TT, +2.7 ps at FF
+     - m10
      - slack
    * - Block slack in ``shift``, extracted
-     - hold +33.2 ps at SS, +10.8 ps at FF
-     - m09
+     - hold +30.5 ps at SS, +9.3 ps at FF
+     - m10
      - finishing stage
    * - Scan chain lengths
      - 710 or 711 flops (chains 0 to 14), 49 flops (chain 15)
-     - m09
+     - m10
      - scan
    * - Stall freeze at the pins
      - 1 cycle (limit 3)
-     - m09
+     - m10
      - bench
 
-The sources are the checks of the sign-off run on m09 (``signoff run``, its ``ir``,
+The sources are the checks of the sign-off run on m10 (``signoff run``, its ``ir``,
 ``power``, ``slack``, ``clocks`` and ``bench`` checks), the project's clock check (``make check-clocks``, which
 counts from the edge at the input of the driving buffer), the project's scan check, the
 finishing stage's timing, the abstract and the floorplan. The timing-model sessions of
 ``make views`` count from an ideal edge at the pin, so their insertion delays read about
-25 ps below the figures above at SS (421.3 ps mean at SS in m09). The power check ran the
+25 ps below the figures above at SS (421.2 ps mean at SS in m10). The power check ran the
 sustained workload (one 64x64 region of sixteen blocks with 32 seeds each and random stall)
 on the routed netlist at TT. The SRAMs' share of it comes from their typical Liberty and the
 specification's 4 mW per window macro and 5 mW for the source macro, so power and drop are

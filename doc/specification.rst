@@ -556,7 +556,9 @@ can, and each leaf net's flops form one run in a chain. A scan input launched fr
 leaf net, and worse from under another clock gate, sees the skew and the on-chip variation
 of the two clock paths below the point where they part, which a flop's clock-to-output alone
 does not cover (run h01). The scan pins keep their places, and a link longer than 20 um
-leaves its flop through a buffer, so that no functional output drives a long scan wire.
+leaves its flop, or a chain's scan_in port buffer, through a buffer, so that no functional
+output drives a long scan wire and no port path's hold rests on the wire estimate alone
+(run h03).
 With 10,660 clk scan flops each clk chain holds 710 or 711 flops, about 3.6 us of shift at
 5 ns (run p01). Clock gates take ``scan_en`` on their test pin, SRAM enables are held off
 while ``scan_en`` is high, and ``test_mode`` bypasses the reset synchronizers. SLVT cells make

@@ -373,3 +373,23 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - \-
      - \-
      - \-
+   * - m10
+     - one make signoff from a fresh clone of 3c4dcd2 with no override, hop cells on the
+       chains' first links, second slew repair after the sizing passes: global route
+     - +5.0
+     - 0.0
+     - +9.7 (FF), +18.2 (SS)
+     - 0
+     - \-
+     - \-
+     - \-
+   * - m10
+     - same run: routed, VT-swap ECO, finished, sign-off (fails only on two stale pending
+       rows); ``--release`` run after their removal: SIGNOFF PASS
+     - +8.1
+     - 0.0
+     - +2.7 (FF), +17.9 (SS)
+     - \-
+     - 0 (router); sign-off: none beyond a stock block
+     - 14,424
+     - 112,650
