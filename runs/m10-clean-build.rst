@@ -168,9 +168,9 @@ reset-delay flop, one broken chain, and the chain out of tree order.
 What was not checked
 --------------------
 
-No second clean build was made from commit bd62abf, whose only change to the build's inputs
-is the two rows that it takes out of ``signoff/pending``; the ``--release`` run judged this
-build with that file.
+No second clean build was made from commit bd62abf, whose only changes against 3c4dcd2 are
+in ``signoff/pending`` (the two rows out, the figures of ``hold_cells`` brought to m10's) and
+in run records; the ``--release`` run judged this build with that file.
 
 ``m10-layout.png`` and ``m10-layout-small.png`` (``-rd width=400 -rd height=274``) are
 drawn from this run's GDS by ``scripts/layout_picture.py``.
