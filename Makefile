@@ -12,7 +12,7 @@ THREADS := 4
 # sources
 RTL := rtl/sme_pkg.sv $(filter-out rtl/sme_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SRAM_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeram7_64x256.v
-KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 SDC := $(sort $(wildcard flow/constraints/*.sdc))
 SIGNOFF := signoff/sarnen_me.toml
 
@@ -32,14 +32,14 @@ all: finish
 # RTL checks
 lint:
 	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps flow/lint.vlt \
-	  --top-module sarnen_me -v $(KIT_MODELS) $(addprefix -v ,$(SRAM_MODELS)) $(RTL)
+	  --top-module sarnen_me $(addprefix -v ,$(KIT_MODELS)) $(addprefix -v ,$(SRAM_MODELS)) $(RTL)
 	@echo "lint clean"
 
 cases:
 	python3 model/gen_cases.py
 
 bench:
-	python3 scripts/run_bench.py --out build/bench --kit $(KIT_MODELS) --threads $(THREADS)
+	python3 scripts/run_bench.py --out build/bench $(addprefix --kit ,$(KIT_MODELS)) --threads $(THREADS)
 
 # Rewrite a stamp only when the hash of its inputs changes. The checkout is laid anew each
 # session, so file dates say nothing and every stage waits on its stamp alone.
@@ -99,7 +99,7 @@ endef
 
 $(eval $(call stage,floorplan,1_synth.odb,2_floorplan.odb))
 $(eval $(call stage,pdn,2_floorplan.odb,3_pdn.odb))
-$(eval $(call stage,place,3_pdn.odb,4_place.odb))
+$(eval $(call stage,place,3_pdn.odb,4_place.odb,spares.tcl))
 $(eval $(call stage,cts,4_place.odb,5_cts.odb,clock_reach.tcl))
 $(eval $(call stage,grt,5_cts.odb,5_grt.odb,hold_buffers.tcl scan_order.tcl))
 $(eval $(call stage,route,5_grt.odb,6_route.odb))
@@ -174,8 +174,9 @@ check-floorplan: $(FLOW)/4_place.odb $(FLOW)/7_final.odb
 
 # Show the check failing on two broken copies: the placed design with one macro flipped, one
 # flop in the keep-out, the die stretched and one clock gate hung behind another, and the
-# final design with a reset-delay flop at the end of one chain and two flops of different
-# leaf clock nets swapped in another
+# final design with a reset-delay flop at the end of one chain, two flops of different leaf
+# clock nets swapped in another, the inverter spares around one register removed and one
+# revision strap's partner moved away
 check-floorplan-bad: $(FLOW)/4_place.odb $(FLOW)/7_final.odb
 	@mkdir -p $(FLOW)/logs
 	ODB=$(FLOW)/4_place.odb OUT=$(FLOW)/check_floorplan_bad.odb \
@@ -198,6 +199,10 @@ check-floorplan-bad: $(FLOW)/4_place.odb $(FLOW)/7_final.odb
 	  || { echo "check-floorplan-bad: no miss for the chain that ends on a reset-delay flop"; exit 1; }
 	grep -q "MISS  .* out of tree order" $(FLOW)/logs/check_chains_bad.log \
 	  || { echo "check-floorplan-bad: no miss for the chain with a leaf run split"; exit 1; }
+	grep -q "MISS  .* beyond 20 um of a spare" $(FLOW)/logs/check_chains_bad.log \
+	  || { echo "check-floorplan-bad: no miss for the register without a spare inverter nearby"; exit 1; }
+	grep -q "MISS  revision straps: 3 apart" $(FLOW)/logs/check_chains_bad.log \
+	  || { echo "check-floorplan-bad: no miss for the strap moved off its partner"; exit 1; }
 	@echo "check-floorplan-bad: the check failed on both broken copies, as it must"
 
 # the project's own checks on the final netlist
@@ -307,6 +312,20 @@ signoff: $(FLOW)/7_final.odb
 	wait $$signoff_run || status=1; \
 	cat $(SIGNOFF_LOG); \
 	exit $$status
+
+# Metal-only fix drill. A copy with the fault of eco/drill/fault.patch is built through the
+# whole flow, and its final database stands for the masks. Nothing of the drill is
+# released, so make signoff and CI leave it out.
+DRILL := build/drill
+DRILL_BASE := $(DRILL)/base
+DRILL_THREADS ?= 6
+
+.PHONY: drill-base
+drill-base:
+	mkdir -p $(DRILL_BASE)
+	git archive HEAD | tar -x -C $(DRILL_BASE)
+	patch -d $(DRILL_BASE) -p1 < eco/drill/fault.patch
+	$(MAKE) -C $(DRILL_BASE) finish THREADS=$(DRILL_THREADS)
 
 clean:
 	rm -rf $(FLOW) $(STAMPS) $(SYNTH) $(VIEWS) build/bench build/ci

@@ -14,6 +14,7 @@
     "rtl/sme_interp_luma_filter.sv",
     "rtl/sme_interp_tile.sv",
     "rtl/sme_interp_vertical.sv",
+    "rtl/sme_metal_strap.sv",
     "rtl/sme_reset_sync.sv",
     "rtl/sme_result_queue.sv",
     "rtl/sme_sad_lane.sv",

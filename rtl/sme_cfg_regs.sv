@@ -23,7 +23,8 @@ module sme_cfg_regs (
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_LAMBDA = 12'h004;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
-  localparam logic [31:0] ID_VALUE = 32'h534D_4501;
+  localparam logic [23:0] ID_BASE = 24'h534D_45;
+  localparam logic [7:0]  REVISION = 8'h01;
   localparam logic [15:0] LAMBDA_RESET = 16'h0100;
 
   logic        gated_clk;
@@ -37,6 +38,7 @@ module sme_cfg_regs (
   logic [4:0]  status_clear;
   logic [4:0]  status_events;
   logic [31:0] read_value;
+  logic [7:0]  revision;
   logic [15:0] unused_wdata;
 
   // Ignore write data above bit 15, which no register holds
@@ -57,6 +59,15 @@ module sme_cfg_regs (
     .gated_clk(gated_clk)
   );
 
+  // Strap the metal revision, one tie cell a bit
+  for (genvar index = 0; index < 8; index++) begin : g_revision
+    sme_metal_strap #(
+      .VALUE(REVISION[index])
+    ) u_strap (
+      .value(revision[index])
+    );
+  end
+
   // Decode the access. No access starts in reset, to keep the response of one acknowledged just before it for the pclk side.
   assign access = request_sync & ~ack & rst_n;
   assign select_id = (addr == ADDRESS_ID);
@@ -67,7 +78,7 @@ module sme_cfg_regs (
   // Select read data
   always_comb begin
     case (addr)
-      ADDRESS_ID: read_value = ID_VALUE;
+      ADDRESS_ID: read_value = {ID_BASE, revision};
       ADDRESS_LAMBDA: read_value = {16'd0, lambda};
       ADDRESS_STATUS: read_value = {27'd0, status};
       default: read_value = 32'd0;

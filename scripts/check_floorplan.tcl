@@ -653,6 +653,100 @@ if {!$judge_chains} {
   }
 }
 
+# Spares and revision straps, judged with the chains on the final database, where a metal
+# fix finds them
+set spare_reach 20.0
+set spare_share_limit 3.0
+if {$judge_chains && $placement_name ne "global placement"} {
+  set registers {}
+  set nearby {inv1 {} nand2 {} nor2 {}}
+  set spare_area 0.0
+  set cell_area 0.0
+  set partners {}
+  set straps {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    if {[string match spare_* $name]} {
+      set spare_area [expr {$spare_area + $area}]
+      if {[regexp {^spare_x\d+y\d+_(inv1|nand2|nor2)$} $name -> kind]} {
+        dict lappend nearby $kind [list $x $y]
+      } elseif {[regexp {^spare_revision_(\d+)_tie(hi|lo)$} $name -> bit]} {
+        dict set partners $bit $inst
+      }
+    } elseif {[$master isSequential]} {
+      lappend registers [list $name $x $y]
+    } elseif {[regexp {^u_cfg_regs\.g_revision\\?\[(\d+)\\?\]\.u_strap\.} $name -> bit]} {
+      dict set straps $bit $inst
+    }
+  }
+
+  # every register within reach of an inverter, a NAND2 and a NOR2 spare
+  set worst {0 none none}
+  set beyond 0
+  foreach register $registers {
+    lassign $register name x y
+    foreach kind {inv1 nand2 nor2} {
+      set best 1e9
+      foreach point [dict get $nearby $kind] {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$distance < $best} {
+          set best $distance
+        }
+      }
+      set best [expr {$best / double($dbu)}]
+      if {$best > [lindex $worst 0]} {
+        set worst [list $best $kind $name]
+      }
+      if {$best > $spare_reach} {
+        incr beyond
+      }
+    }
+  }
+  lassign $worst distance kind name
+  if {$beyond == 0 && [llength $registers] > 0} {
+    pass [format "every one of %d registers within %.0f um of an inv1, a nand2 and a nor2 spare, the farthest %.1f um (%s from %s)" \
+      [llength $registers] $spare_reach $distance $kind $name]
+  } else {
+    miss [format "%d register and kind pairs beyond %.0f um of a spare, the farthest %.1f um (%s from %s)" \
+      $beyond $spare_reach $distance $kind $name]
+  }
+
+  set share [expr {100 * $spare_area / $cell_area}]
+  if {$share > 0 && $share <= $spare_share_limit} {
+    pass [format "spares take %.1f um2, %.2f%% of the cell area" $spare_area $share]
+  } else {
+    miss [format "spares take %.1f um2, %.2f%% of the cell area, against more than 0 and at most %.0f%%" \
+      $spare_area $share $spare_share_limit]
+  }
+
+  # each strap beside its partner, on the same row, both fixed
+  set apart {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    if {![dict exists $straps $bit] || ![dict exists $partners $bit]} {
+      lappend apart "$bit missing"
+      continue
+    }
+    set strap [[dict get $straps $bit] getBBox]
+    set partner [[dict get $partners $bit] getBBox]
+    if {[$strap yMin] != [$partner yMin] || ([$strap xMax] != [$partner xMin] && [$partner xMax] != [$strap xMin])
+        || ![[dict get $straps $bit] isFixed] || ![[dict get $partners $bit] isFixed]} {
+      lappend apart "$bit apart"
+    }
+  }
+  if {[llength $apart] == 0} {
+    pass "8 revision straps, each abutting its partner, both fixed"
+  } else {
+    miss "revision straps: [join $apart {, }]"
+  }
+}
+
 if {$misses} {
   puts "FLOORPLAN FAIL ($misses misses)"
   exit 1

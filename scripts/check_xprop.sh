@@ -7,7 +7,8 @@ cd "$(dirname "$0")/.."
 out=build/checks/xprop
 cycles=400
 replacements=()
-kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+kit_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+kits=("$kit_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$kit_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v")
 
 fail() {
   echo "xprop: $1"
@@ -45,7 +46,7 @@ for replacement in "${replacements[@]}"; do
   fi
   echo "xprop: rtl/$name.sv replaced by $replacement"
 done
-for file in tb/macros/fakeram_256x128.v tb/macros/fakeram7_64x256.v "$kit"; do
+for file in tb/macros/fakeram_256x128.v tb/macros/fakeram7_64x256.v "${kits[@]}"; do
   [ -f "$file" ] || fail "$file is missing"
 done
 
@@ -268,7 +269,7 @@ EOF
 echo "xprop: compiling ${#sources[@]} RTL files with iverilog"
 status=0
 iverilog -g2012 -s xprop_tb -o "$out/xprop.vvp" "${sources[@]}" \
-  tb/macros/fakeram_256x128.v tb/macros/fakeram7_64x256.v "$kit" "$out/xprop_tb.sv" \
+  tb/macros/fakeram_256x128.v tb/macros/fakeram7_64x256.v "${kits[@]}" "$out/xprop_tb.sv" \
   > "$out/compile.log" 2>&1 || status=$?
 
 # The kit's specify blocks draw a "sorry" that only concerns timing, and a constant select

@@ -13,7 +13,7 @@ from pathlib import Path
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/bench")
-    parser.add_argument("--kit", required=True)
+    parser.add_argument("--kit", required=True, action="append")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--signoff", default="signoff/sarnen_me.toml")
@@ -36,7 +36,8 @@ def main():
         command.append(f"+incdir+{folder}")
     for define in design.get("defines", []) + bench.get("defines", []):
         command.append(f"-D{define}")
-    command += ["-v", options.kit]
+    for model in options.kit:
+        command += ["-v", model]
     for model in models:
         command += ["-v", model]
     command += design["files"] + bench["files"]

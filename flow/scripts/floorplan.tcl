@@ -299,7 +299,23 @@ puts "floorplan: $cut_rows rows cut at the keep-out"
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2
 
-# give every tie load its own tie cell, as the kit flow does
+# Keep the revision straps and their nets as synthesis left them. The tie repair below
+# would otherwise give each load of a strap a new tie cell, and the partner that the spare
+# step places beside the strap would no longer serve the bit.
+set straps 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_cfg_regs\.g_revision\\?\[\d+\\?\]\.u_strap\.} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst getFirstOutput] getNet] setDoNotTouch 1
+    incr straps
+  }
+}
+if {$straps != 8} {
+  utl::error FLW 28 "$straps revision straps found after synthesis, 8 expected"
+}
+puts "floorplan: $straps revision straps kept"
+
+# give every other tie load its own tie cell, as the kit flow does
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 

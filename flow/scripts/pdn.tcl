@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] stage.tcl]
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+puts "pdn: [connect_kept_supplies] supply pins of dont_touch cells connected"
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: rails on M1 and M2, straps on M5 and M6 at the kit's pitch, and the M8 and M9

@@ -94,6 +94,7 @@ global_connect
 check_supplies
 write_db [file join $build_dir 4_gpl.odb]
 
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 
 # repair

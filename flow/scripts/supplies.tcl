@@ -1,5 +1,27 @@
 # Supply connection check
 
+# Connect the supply pins of dont_touch cells (the revision straps and the spares), which
+# global_connect passes over and odb refuses to connect until dont_touch is lifted
+proc connect_kept_supplies {} {
+  set block [ord::get_db_block]
+  set connected 0
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+      continue
+    }
+    $inst setDoNotTouch 0
+    foreach pin [$inst getITerms] {
+      set type [[$pin getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+        $pin connect [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+        incr connected
+      }
+    }
+    $inst setDoNotTouch 1
+  }
+  return $connected
+}
+
 # Stop on any instance with a supply pin off VDD or VSS, and on supply ports without M9 pins
 proc check_supplies {} {
   set block [ord::get_db_block]

@@ -176,5 +176,43 @@ if {!$swapped} {
   exit 1
 }
 
+# remove the inverter spares within 30 um of one register in the middle of the core
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set register NULL
+set nearest 1e12
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set register $inst
+    }
+  }
+}
+lassign [$register getLocation] register_x register_y
+set dbu [$block getDbUnitsPerMicron]
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match spare_x*_inv1 [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    if {abs($x - $register_x) + abs($y - $register_y) < 30 * $dbu} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+puts "break: $removed inverter spares removed around [$register getName]"
+
+# move the partner of revision bit 3 one row up, away from its strap
+set partner [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] spare_revision_3_*] 0]
+set partner [$block findInst $partner]
+lassign [$partner getLocation] x y
+$partner setPlacementStatus PLACED
+$partner setLocation $x [expr {$y + 2 * [[$partner getMaster] getHeight]}]
+puts "break: [$partner getName] moved two rows up"
+
 write_db $::env(OUT)
 puts "break: wrote $::env(OUT)"
