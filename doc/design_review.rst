@@ -8,8 +8,10 @@ the flow now carries and the test or run that covers it. No requirement was ease
 S4 come from a second pass over the revised specification, and rows A1 and A2 from the same
 check of the half-sample stage when it was rebuilt for size. Rows F1 to F7 come from a reading
 of the routed design of the first full pass, f02, with its scripts and run records, and rows
-H1 to H5 from a reading of the hold and scan plan for release 1.2. No flow was run for either
-reading, so their rows name the runs and checks that show each fix. Testbench runs are named
+H1 to H5 from a reading of the hold and scan plan for release 1.2. Rows E1 to E5 come from a
+reading of the plan for release 1.3 (spare cells, metal revision and the metal-only fix path).
+No flow was run for these readings, so their rows name the runs and checks that show each
+fix. Testbench runs are named
 by their plusarg.
 
 .. list-table::
@@ -273,6 +275,49 @@ by their plusarg.
      - minor
      - The release sections name commits only.
      - The release sections of the README
+   * - E1
+     - The router moves neighbours and the clock trunks, so a plain reroute of a metal fix
+       changes nets outside the change list. ``nets_rerouted`` then contradicts the claim,
+       moved clock wires pass ``clock_tree`` (cells, places and sinks only) while they eat
+       the 2.7 ps of FF hold that no added cell may mend, and a rule of no grid layer can't
+       hold where the grid shares M1, M2, M5 and M6 with signals.
+     - serious
+     - The fix stage routes the changed nets with every other net held, ``nets_rerouted``
+       equals the change list's nets, the ``[frozen]`` table holds M8, M9 and their vias,
+       and hold is met by the choice of spares and routes.
+     - Drill d01
+   * - E2
+     - The chain stitching at placement and the reorder at global route take every SDFH
+       flop, and the scan and floorplan checks count them. A spare flop left off the chains
+       fails both checks, and a stitched spare with SE tied low breaks its chain in shift.
+     - serious
+     - Spare flops take ``clk`` and the nearest ``scan_en`` leaf, are stitched like the
+       others with only D tied, and their hold cells count in the floor.
+     - ``make check-scan`` (shift through all 16 chains) and ``make check-floorplan`` on the
+       final database of run m11
+   * - E3
+     - A strap written as constants is folded or purged by synthesis, and the floorplan's
+       ``repair_tie_fanout`` replaces each tie without ``dont_touch`` by a new one at its
+       load, so the partner no longer sits beside the bit and the flip needs a new cell.
+     - serious
+     - One tie cell a bit behind a wrapper, ``dont_touch`` before the tie repair, the
+       partner fixed beside it in the spare step, and the eight straps listed with their
+       places.
+     - Drill d01 (revision 0x02 with no cell added), ``make check-floorplan`` (straps)
+   * - E4
+     - An exclusive fence for the filter column keeps out the spares and the later repair
+       and hold cells, so the column's registers lie beyond the spare distance and its nets
+       grow long again, at the cost of the route gate.
+     - moderate
+     - A region that admits other cells, with the spares inside it and the new cells on its
+       nets added to its group before each detailed placement.
+     - Global route of run m11 (the column's paths), ``make check-floorplan`` (spare reach)
+   * - E5
+     - The drill's record name was taken, because e01 already records the timing ECO on
+       r03 and later runs build on it.
+     - minor
+     - The drill is run d01.
+     - ``runs/d01-metal-fix-drill.rst``
 
 Surviving mutant
 ================

@@ -234,9 +234,13 @@ foreach {type kinds step} [list full $full_kinds 2 flop $flop_kinds 4] {
   }
 }
 
-# Place each revision strap and its partner of the other kind side by side on free sites
-# and fix both, so that a metal fix moves the bit's net from one to the other. Floorplan
-# set dont_touch on the straps before the tie repair.
+# Place each revision strap, its partner of the other kind and an inverter spare side by
+# side on free sites and fix all three. The partner ties the inverter's input, so that both
+# tie outputs are on routed nets and keep the access points that the router stores. A
+# metal fix swaps the two tie outputs' nets: the bit's net moves to the partner and the
+# inverter's input to the strap. On a trial fix, the router stopped on a tie output that
+# had no net in the base and so no access point. Floorplan set dont_touch on the straps
+# before the tie repair.
 proc fixed_spans {} {
   set spans {}
   foreach inst [$::block getInsts] {
@@ -280,7 +284,13 @@ foreach inst [$block getInsts] {
   set other [expr {$level eq "HI" ? "LO" : "HI"}]
   set partner [odb::dbInst_create $block [$db findMaster TIE${other}x1_ASAP7_75t_$vt] \
     spare_revision_${bit}_tie[string tolower $other]]
-  $partner setDoNotTouch 1
+  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_$spare_vt] spare_revision_${bit}_inv1]
+  set tie_net [odb::dbNet_create $block spare_revision_${bit}_tie]
+  [$partner getFirstOutput] connect $tie_net
+  [$inverter findITerm A] connect $tie_net
+  foreach cell [list $partner $inverter $tie_net] {
+    $cell setDoNotTouch 1
+  }
 
   # search the sites outward from the strap's global placement
   lassign [$inst getLocation] x y
@@ -290,7 +300,7 @@ foreach inst [$block getInsts] {
   }
   set box [$row getBBox]
   set site [$row getSpacing]
-  set width [expr {[[$inst getMaster] getWidth] + [[$partner getMaster] getWidth]}]
+  set width [expr {[[$inst getMaster] getWidth] + [[$partner getMaster] getWidth] + [[$inverter getMaster] getWidth]}]
   set start [expr {[$box xMin] + int(($x - [$box xMin]) / $site) * $site}]
   set found ""
   for {set step 0} {$step < 200 && $found eq ""} {incr step} {
@@ -304,10 +314,12 @@ foreach inst [$block getInsts] {
   if {$found eq ""} {
     utl::error FLW 114 "no free sites beside revision strap [$inst getName]"
   }
-  foreach cell [list $inst $partner] offset [list 0 [[$inst getMaster] getWidth]] {
+  set offset 0
+  foreach cell [list $inst $partner $inverter] {
     $cell setOrient [$row getOrient]
     $cell setLocation [expr {$found + $offset}] [$box yMin]
     $cell setPlacementStatus FIRM
+    incr offset [[$cell getMaster] getWidth]
   }
   dict lappend spans [$box yMin] [list $found [expr {$found + $width}]]
   puts [format "spares: revision bit %d, %s %s and %s at %.3f %.3f" $bit $master [$inst getName] \
