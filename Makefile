@@ -313,19 +313,58 @@ signoff: $(FLOW)/7_final.odb
 	cat $(SIGNOFF_LOG); \
 	exit $$status
 
+# Write the spare map from the final database, naming the run that built it
+SPARE_MAP_RUN ?= unnamed
+
+.PHONY: spare-map nearest-spares
+spare-map: $(FLOW)/7_final.odb
+	ODB=$(FLOW)/7_final.odb OUT=doc/spare_map.rst RUN=$(SPARE_MAP_RUN) openroad -threads 1 -exit scripts/spare_map.tcl
+
+# List the unused spares nearest to the instance NEAR
+nearest-spares: $(FLOW)/7_final.odb
+	ODB=$(FLOW)/7_final.odb openroad -threads 1 -exit scripts/nearest_spares.tcl
+
 # Metal-only fix drill. A copy with the fault of eco/drill/fault.patch is built through the
-# whole flow, and its final database stands for the masks. Nothing of the drill is
-# released, so make signoff and CI leave it out.
+# whole flow, and its final database stands for the masks. A second copy carries the
+# revision and test patches, and its synthesis is the reference of the fix. The fix stage
+# then applies eco/drill/changes.txt to the faulty database, and the drill's own sign-off
+# judges the result. Nothing of the drill is released, so make signoff and CI leave it out.
 DRILL := build/drill
 DRILL_BASE := $(DRILL)/base
+DRILL_FIXED := $(DRILL)/fixed
+DRILL_FIX := $(DRILL_FIXED)/build/fix
 DRILL_THREADS ?= 6
 
-.PHONY: drill-base
+.PHONY: drill-base drill-fixed drill-fix eco-drill
 drill-base:
 	mkdir -p $(DRILL_BASE)
 	git archive HEAD | tar -x -C $(DRILL_BASE)
 	patch -d $(DRILL_BASE) -p1 < eco/drill/fault.patch
 	$(MAKE) -C $(DRILL_BASE) finish THREADS=$(DRILL_THREADS)
+
+drill-fixed:
+	mkdir -p $(DRILL_FIXED)
+	git archive HEAD | tar -x -C $(DRILL_FIXED)
+	patch -d $(DRILL_FIXED) -p1 < eco/drill/revision.patch
+	patch -d $(DRILL_FIXED) -p1 < eco/drill/test.patch
+	$(MAKE) -C $(DRILL_FIXED) synth THREADS=$(DRILL_THREADS)
+	sed -e 's#"rtl/#"$(DRILL_FIXED)/rtl/#' -e 's#"tb/sarnen_me_tb.sv"#"$(DRILL_FIXED)/tb/sarnen_me_tb.sv"#' \
+	  design.json > $(DRILL)/design.json
+
+drill-fix: drill-base drill-fixed
+	@mkdir -p $(DRILL_FIX)
+	FIX_BASE=$(abspath $(DRILL_BASE))/build/flow/7_final.odb FIX_CHANGES=eco/drill/changes.txt \
+	  FIX_DIR=$(abspath $(DRILL_FIX)) openroad -threads $(DRILL_THREADS) -exit flow/scripts/metal_fix.tcl \
+	  2>&1 | tee $(DRILL_FIX)/metal_fix.log
+	@test -f $(DRILL_FIX)/8_fix.gds || { echo "drill-fix: no GDS was written"; exit 1; }
+
+# Show the bench failing on the faulty copy, then sign off the fixed layout
+eco-drill: drill-fix
+	if $(MAKE) -C $(DRILL_BASE) bench THREADS=$(DRILL_THREADS) > $(DRILL)/bench_faulty.log 2>&1; then \
+	  tail -n 5 $(DRILL)/bench_faulty.log; echo "eco-drill: the bench passed the faulty copy"; exit 1; \
+	fi
+	grep -h "BENCH FAIL" $(DRILL_BASE)/build/bench/*.log | head -n 3
+	signoff run $(SIGNOFF_ARGS) eco/drill/sarnen_me_drill.toml
 
 clean:
 	rm -rf $(FLOW) $(STAMPS) $(SYNTH) $(VIEWS) build/bench build/ci

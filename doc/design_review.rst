@@ -309,9 +309,13 @@ by their plusarg.
        and hold cells, so the column's registers lie beyond the spare distance and its nets
        grow long again, at the cost of the route gate.
      - moderate
-     - A region that admits other cells, with the spares inside it and the new cells on its
-       nets added to its group before each detailed placement.
-     - Global route of run m11 (the column's paths), ``make check-floorplan`` (spare reach)
+     - None in release 1.3. The installed placer treats every region type as a fence, so a
+       region that admits other cells cannot be built. A fenced trial, with the spares and
+       the new cells inside it joined to its group before each detailed placement, kept the
+       columns together but missed the route gate (-36.7 ps), so the release is built
+       without a region and the column stays an open item.
+     - Run p03 (the region trials), global route of run m11 (the columns' paths),
+       ``make check-floorplan`` (spare reach)
    * - E5
      - The drill's record name was taken, because e01 already records the timing ECO on
        r03 and later runs build on it.

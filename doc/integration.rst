@@ -237,6 +237,45 @@ cycles from the pin to the hold, and the mode-decision unit sizes its skid buffe
 figure. The bench measures the freeze at the pins during the sustained workload (see the
 table). The stall changes no result.
 
+Metal-only fixes
+================
+
+The block carries spare cells and a metal revision, so that a fault found after the masks
+are made can be mended in the metal and via layers alone. You can find every spare and
+strap in ``doc/spare_map.rst``, which is written from the release's final database:
+
+* Dense islands of INVx1, NAND2x1 and NOR2x1 on an 18 um grid, and at half that spacing
+  where registers crowd. Every register lies within 20 um of each of the three kinds, so
+  that the wire of a connection driven by one of them adds at most 20 ps at SS.
+* Full islands of INVx3, BUFx2, BUFx4f, AOI21x1, OAI21x1, XOR2x2 and XNOR2x2 on a 36 um
+  grid, and spare SDFHx1 flops on a 72 um grid. The spare flops are clocked by ``clk`` and
+  sit on the scan chains, with D tied.
+* A TIELOx1 in each island, on every spare input. The spare outputs are open.
+* Eight revision straps, the ID register's low byte, each a tie cell beside a partner of the
+  other level and an inverter spare.
+
+The ID register reads 0x534D_4501 on release 1.3. Its low byte counts the metal fixes of one
+base layer set, so the first metal fix of the 1.3 base reads 0x534D_4502. It does not tell
+release 1.2 from release 1.3, which read the same value.
+
+A fix is a change list on the released final database, applied by the fix stage
+(``flow/scripts/metal_fix.tcl``) with three kinds of line::
+
+   connect spare_x155y011_nor2 A _141286_/Y    # join a pin to the net of a driver pin
+   disconnect u_block.reg D                     # take a pin off its net
+   revision 0x02                                # set the metal revision
+
+The stage may move pins between nets and route the changed nets. It adds, removes, moves
+and resizes no cell, fill included, and stops with the reason on a change that would need
+one. Every other net stays as routed, and the M8 and M9 grid with its vias is unchanged.
+Each fix gets its own sign-off configuration with the locked limits, a ``[frozen]`` table
+that keeps the base layers, placement, clock tree, pins, pin order, outline and ports, and
+goals of zero cells added, removed, resized and moved. The frozen check's ``nets_rerouted``
+must equal the number of nets that the stage reports as changed. Hold after a fix rests on
+the choice of spares and routes, because no hold cell can be added. ``make eco-drill`` runs
+the whole path on a copy with a planted fault (drill d01), and its configuration
+``eco/drill/sarnen_me_drill.toml`` is the pattern for a real fix.
+
 Figures
 =======
 

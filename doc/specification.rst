@@ -572,6 +572,110 @@ port paths and -20 ps on SRAM pins at FF). The ECO stage mends what extraction t
 them by threshold voltage swaps.
 
 
+Spare cells and metal revision
+==============================
+
+The block carries spare cells and a metal revision in its base layers, so that a fault
+found after the masks are made can be mended by a change of the metal and via layers
+alone. The kinds are the ones a small fix needs, taken from the cells that the synthesized
+netlist uses most, all LVT:
+
+============  ==========================================================================
+Kind          Cells
+============  ==========================================================================
+dense         INVx1, NAND2x1, NOR2x1
+full          INVx3, BUFx2, BUFx4f, AOI21x1, OAI21x1, XOR2x2, XNOR2x2
+flop          SDFHx1
+tie           TIELOx1, one an island, on every spare input
+============  ==========================================================================
+
+The kit has no two-input multiplexer cell. A multiplexer is built from an AOI21 or OAI21
+and the inverters, or from two NAND2 and a third NAND2.
+
+Pitch
+-----
+
+The pitch of each kind follows from the delay that the wire of a connection driven by the
+spare adds at SS, from the kit's Liberty and the flow's signal wire RC (32.3 ohm/um,
+0.173 fF/um). The load is one NAND2x1 input (0.957 fF) and the input transition 20 ps.
+The added delay is the driver's delay at the wire's load less its delay into the pin
+alone, plus the wire's Elmore delay. ``scripts/spare_pitch.py`` computes it:
+
+======  ==========  =========================  ==========  ===============
+Kind    Cell        Reach within 20 ps (um)    Grid (um)   Delay at grid
+======  ==========  =========================  ==========  ===============
+inv1    INVx1       20.1                       18          17.8 ps
+nand2   NAND2x1     20.4                       18          17.5 ps
+nor2    NOR2x1      20.9                       18          17.1 ps
+inv3    INVx3       41.3                       36          17.1 ps
+buf2    BUFx2       33.5                       36          21.6 ps
+buf4    BUFx4f      48.8                       36          13.6 ps
+aoi21   AOI21x1     20.8                       36          35.8 ps
+oai21   OAI21x1     21.2                       36          35.2 ps
+xor2    XOR2x2      31.4                       36          23.1 ps
+xnor2   XNOR2x2     31.6                       36          22.9 ps
+sdfh    SDFHx1      16.1                       72          87.2 ps
+======  ==========  =========================  ==========  ===============
+
+Every point of a square grid lies within one pitch of an island, measured along the
+routes (Manhattan). The dense kinds must reach every register within 20 ps, so their grid is
+the shortest reach (20.1 um) less 2 um for the island's own width and for legalization.
+The full kinds are needed less often and sit on twice that pitch, where the weaker ones
+(AOI21, OAI21) add up to 36 ps. Spare flops sit on four times the pitch.
+
+Islands
+-------
+
+The spare step runs after global placement. It lays a dense island at the centre of each
+18 um cell of the core, and four, at the centres of the cell's quarters, where the cell
+holds more than 1.5 times the mean number of registers. A full island sits at the centre
+of each 36 um cell and a flop island at the centre of each 72 um cell. An island that falls
+on a macro, its 2 um halo or the keep-out moves 1 um past the nearest edge. Each island
+starts with its tie cell, and its spares lie beside it in the same row. Spare gates and
+ties carry ``dont_touch``, and their outputs are open. The names begin with ``spare_``,
+then the island's grid point in microns (``spare_x155y011_nor2``). ``doc/spare_map.rst``
+lists every island, kind and count of the release.
+
+The spare flops take ``clk`` at the root and ``scan_en`` from the nearest leaf buffer of its
+tree, so the chain stitching and the reorder take them like any other flop, and only D is
+tied. A flop with its clock tied is an unclocked register, which the flow's constraint
+check refuses, and one with ``scan_en`` tied would break its chain in shift. A fix that uses
+a spare flop therefore finds it clocked by ``clk``. Their six clock pins (0.49 fF each at
+TT) add a few microwatts of clock power, far below the accuracy of the power figure.
+
+Metal revision
+--------------
+
+The ID register's low byte is the metal revision. Each of its eight bits comes from its own
+tie cell (``sme_metal_strap``), which synthesis keeps as a cell. The floorplan stage sets
+``dont_touch`` on it before the tie repair, which would otherwise give each load a tie cell
+of its own. The spare step places beside each strap a partner tie of the other level and an
+inverter spare that the partner ties, and fixes all three. The bit's net runs from the
+strap, and the partner's output is routed to the inverter, so both tie outputs are on routed
+nets in the base. A fix flips a bit by swapping the two tie outputs' nets, in metal and vias
+alone. ``doc/spare_map.rst`` lists the eight straps with their places.
+
+The revision counts metal fixes of one base layer set. Release 1.3 reads 0x534D_4501 as
+release 1.2 did, because 1.3 is a new base and its first metal set. The ID therefore tells
+the metal fixes of one base apart, not two bases. The first metal fix of the 1.3 base sets
+the revision to 0x02.
+
+Metal-only fixes
+----------------
+
+A fix starts from the final, filled database of the released build, which ``make`` rebuilds
+from the release's commit, and takes a change list of spare connections, broken connections
+and the revision. The fix stage (``flow/scripts/metal_fix.tcl``) adds, removes, moves and
+resizes no cell, fill included, and fails with its reason on a change that would need a new
+cell. It routes the changed nets with every other net held as fixed wiring, because the
+router otherwise moves neighbouring nets and clock trunks. A changed net may cross the grid's
+lower layers (M1, M2, M5, M6) as any signal does, and the M8 and M9 grid with its vias stays
+as it is. Hold after a fix is met by the choice of spares and routes alone. Each fix has its
+own sign-off configuration with the locked limits, a ``[frozen]`` table that keeps the base
+layers, placement, clock tree, pins and outline, and its own targets. Drill d01 proves the
+path on a copy that is not released.
+
+
 Verification and sign-off
 =========================
 
