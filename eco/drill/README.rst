@@ -87,9 +87,10 @@ Three spares rebuild the correct term, and the response error register moves ont
 
 The last ``connect`` takes the D pin of ``u_cfg_regs.resp_error`` off
 ``u_cfg_regs.access_error``, which is the one broken connection. Each spare input leaves its
-island's tie-low net when it is connected. ISLAND stands for the island of each
-kind that lies nearest the register, chosen on the final database. The NOR2 and inverter
-spares lie within about 20 um of every register, while the AOI21 comes from a sparser grid.
+island's tie-low net when it is connected. The islands are the nearest to the register on
+the faulty build's final database (``make nearest-spares``): the NOR2 and the inverter of
+``spare_x155y011`` about 6 um away, and the AOI21 of the full island ``spare_x164y020``
+about 24 um away.
 
 The register captures D only when ``access`` is high, so the table gives D per access:
 
@@ -105,9 +106,10 @@ Unmapped address     0       0       0        0           1
 
 The fixed column matches the correct RTL in every row.
 
-The line ``revision 0x02`` moves the loads of the bit 0 strap from its tie-high cell to the
-tie-low cell beside it, and those of bit 1 the other way, so the ID reads 0x534D_4502 and the
-testbench with ``test.patch`` accepts it.
+The line ``revision 0x02`` swaps the nets of two strap pairs. The net of bit 0 moves from
+its strap's tie-high output to the tie-low partner beside it, and the partner's inverter
+spare takes the strap's output instead. Bit 1 moves the other way. The ID then reads
+0x534D_4502, and the testbench with ``test.patch`` accepts it.
 
 Checks
 ------

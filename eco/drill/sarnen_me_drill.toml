@@ -34,3 +34,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The fix stage reports 13 changed nets: 9 of the spare connections and 2 for each of the
+# two revision bits that flip. Every one must be rerouted, and no other.
+[[goal]]
+figure = "nets_rerouted"
+min = 13
+max = 13
