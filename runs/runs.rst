@@ -393,3 +393,14 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - 0 (router); sign-off: none beyond a stock block
      - 14,424
      - 112,650
+   * - p03
+     - placement region for the five luma diagonal filter columns, on m10's grid: trial B
+       through global route (columns launch none of the worst ten; a pushed clock gate's
+       enable path misses the gate)
+     - -36.7
+     - -40.0
+     - +9.9 (FF), +20.8 (SS)
+     - 0
+     - \-
+     - \-
+     - \-

@@ -199,6 +199,12 @@ foreach inst [$block getInsts] {
   if {[string match spare_x*_inv1 [$inst getName]]} {
     lassign [$inst getLocation] x y
     if {abs($x - $register_x) + abs($y - $register_y) < 30 * $dbu} {
+      $inst setDoNotTouch 0
+      foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL"} {
+          [$pin getNet] setDoNotTouch 0
+        }
+      }
       odb::dbInst_destroy $inst
       incr removed
     }
@@ -207,9 +213,10 @@ foreach inst [$block getInsts] {
 puts "break: $removed inverter spares removed around [$register getName]"
 
 # move the partner of revision bit 3 one row up, away from its strap
-set partner [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] spare_revision_3_*] 0]
+set partner [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] spare_revision_3_tie*] 0]
 set partner [$block findInst $partner]
 lassign [$partner getLocation] x y
+$partner setDoNotTouch 0
 $partner setPlacementStatus PLACED
 $partner setLocation $x [expr {$y + 2 * [[$partner getMaster] getHeight]}]
 puts "break: [$partner getName] moved two rows up"
