@@ -9,8 +9,9 @@ and clocks, and close timing and test around them. The behaviour at the ports is
 in ``interface.rst``.
 
 Every measured figure is collected in the table under `Figures`_, with the run that made it,
-so that the table alone changes after a rebuild. The figures are those of run m10, one clean
-build (see ``runs/m10-clean-build.rst``), except where the table names another run.
+so that the table alone changes after a rebuild. The figures are those of run m11, the
+build of release 1.3 (see ``runs/m11-clean-build.rst``), except where the table names
+another run.
 
 Views
 =====
@@ -279,9 +280,9 @@ the whole path on a copy with a planted fault (drill d01), and its configuration
 Figures
 =======
 
-The figures below come from run m10, one ``make signoff`` from a fresh clone of commit
-3c4dcd2, the build of release 1.2; its ``--release`` run gave SIGNOFF PASS. An entry
-marked *estimate* rests on the SRAMs' typical-only models or their stated power.
+The figures below come from run m11, the build of release 1.3 from a fresh clone of commit
+d8a011a, whose sign-off gave SIGNOFF PASS. An entry marked *estimate* rests on the SRAMs'
+typical-only models or their stated power.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +295,7 @@ marked *estimate* rests on the SRAMs' typical-only models or their stated power.
    * - Die outline
      - 254.178 x 169.56 um (43,098 um\ :sup:`2`, 1.5:1): a core of 612 rows by 4,627 sites
        and 2.16 um margins
-     - m10
+     - m11
      - floorplan
    * - Keep-out open on M1 to M5
      - x 235.02 to 254.18 um, y 0 to 19.16 um
@@ -305,57 +306,57 @@ marked *estimate* rests on the SRAMs' typical-only models or their stated power.
      - f02 (g01 changed only the M5 to M8 via stacks)
      - LEF
    * - Static IR drop
-     - ``VDD`` 1.32% (9.2 mV of 0.7 V), ``VSS`` 1.03% (7.2 mV), *estimate*
-     - m10
+     - ``VDD`` 1.22% (8.6 mV of 0.7 V), ``VSS`` 1.02% (7.1 mV), *estimate*
+     - m11
      - ir
    * - Power at the sustained workload
-     - 73.7 mW at TT in ``func``, *estimate*
-     - m10
+     - 72.8 mW at TT in ``func``, *estimate*
+     - m11
      - power
    * - ``clk`` insertion delay, SS / TT / FF
-     - mean 445.5 / 334.2 / 272.5 ps, latest 468.5 / 352.1 / 291.6 ps
-     - m10
+     - mean 400.4 / 300.2 / 244.7 ps, latest 439.1 / 329.5 / 268.7 ps
+     - m11
      - clocks
    * - ``clk`` skew, SS / TT / FF
-     - 47.2 / 31.5 / 32.1 ps
-     - m10
+     - 60.2 / 43.3 / 36.4 ps
+     - m11
      - clocks
    * - ``pclk`` insertion delay, SS / TT / FF
-     - mean 108.0 / 79.4 / 63.6 ps
-     - m10
+     - mean 105.3 / 77.3 / 61.8 ps
+     - m11
      - clocks
    * - ``pclk`` skew, SS / TT / FF
-     - 7.7 / 5.8 / 5.2 ps
-     - m10
+     - 8.9 / 6.5 / 5.1 ps
+     - m11
      - clocks
    * - ``clk`` port registers off the mean
-     - 24.1 / 13.7 / 11.2 ps at SS / TT / FF (limit 47.15 ps), from sign-off's
+     - 34.5 / 25.1 / 19.6 ps at SS / TT / FF (limit 47.15 ps), from sign-off's
        port skew
-     - m10
+     - m11
      - clocks
    * - Block slack in ``func``, extracted
-     - setup +8.1 ps at SS; hold +17.9 ps at SS, +12.5 ps at TT, +2.7 ps at FF
-     - m10
+     - setup +12.8 ps at SS; hold +3.9 ps at SS, +5.2 ps at TT, +3.0 ps at FF
+     - m11
      - slack
    * - Block slack in ``shift``, extracted
-     - hold +30.5 ps at SS, +9.3 ps at FF
-     - m10
+     - hold +31.6 ps at SS, +8.4 ps at FF
+     - m11
      - finishing stage
    * - Scan chain lengths
-     - 710 or 711 flops (chains 0 to 14), 49 flops (chain 15)
-     - m10
+     - 711 or 712 flops (chains 0 to 14, with the six spare flops), 49 flops (chain 15)
+     - m11
      - scan
    * - Stall freeze at the pins
      - 1 cycle (limit 3)
-     - m10
+     - m11
      - bench
 
-The sources are the checks of the sign-off run on m10 (``signoff run``, its ``ir``,
+The sources are the checks of the sign-off run on m11 (``signoff run``, its ``ir``,
 ``power``, ``slack``, ``clocks`` and ``bench`` checks), the project's clock check (``make check-clocks``, which
 counts from the edge at the input of the driving buffer), the project's scan check, the
 finishing stage's timing, the abstract and the floorplan. The timing-model sessions of
 ``make views`` count from an ideal edge at the pin, so their insertion delays read about
-25 ps below the figures above at SS (421.2 ps mean at SS in m10). The power check ran the
+25 ps below the figures above at SS (375.6 ps mean at SS in m11). The power check ran the
 sustained workload (one 64x64 region of sixteen blocks with 32 seeds each and random stall)
 on the routed netlist at TT. The SRAMs' share of it comes from their typical Liberty and the
 specification's 4 mW per window macro and 5 mW for the source macro, so power and drop are
