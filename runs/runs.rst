@@ -404,3 +404,24 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - \-
      - \-
      - \-
+   * - m11
+     - build of release 1.3 from a fresh clone of d8a011a with no override (spares and
+       revision straps): global route
+     - +5.0
+     - 0.0
+     - +10.0 (FF), +22.6 (SS)
+     - 0
+     - \-
+     - \-
+     - \-
+   * - m11
+     - same build: detailed route stopped by the out-of-memory killer beside the drill's
+       route, the same make signoff run again from the detailed route; routed, ECO,
+       finished, sign-off: SIGNOFF PASS
+     - +12.8
+     - 0.0
+     - +3.0 (FF), +3.9 (SS)
+     - \-
+     - 0 (router); sign-off: none beyond a stock block
+     - 14,595
+     - 115,377
