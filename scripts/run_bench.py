@@ -10,6 +10,15 @@ import tomllib
 from pathlib import Path
 
 
+# the [[macro]] entries of a sign-off configuration and of the files it includes
+def signoff_macros(path):
+    config = tomllib.loads(path.read_text())
+    macros = list(config.get("macro", []))
+    if "include" in config:
+        macros += signoff_macros(Path(config["include"]))
+    return macros
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/bench")
@@ -21,8 +30,7 @@ def main():
 
     design = json.loads(Path(options.design).read_text())
     bench = design["bench"]
-    config = tomllib.loads(Path(options.signoff).read_text())
-    models = [model for macro in config.get("macro", []) for model in macro.get("model", [])]
+    models = [model for macro in signoff_macros(Path(options.signoff)) for model in macro.get("model", [])]
     period = design["clocks"][0]["period_ns"]
     out = Path(options.out)
     out.mkdir(parents=True, exist_ok=True)
