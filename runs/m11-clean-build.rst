@@ -17,7 +17,10 @@ commands, not one. Its stages up to global route are those of the first command,
 detailed route and all that follows are those of the second.
 
 Sign-off gave SIGNOFF PASS (27 checks passed, lock, frozen, antenna, rebuilt, levels,
-faults and record not applicable). Of the project's checks, all passed but the broken
+faults and record not applicable). ``signoff run signoff/sarnen_me.toml --release -j 10``
+on the same build, run from the repository with m11's figures in ``runs/signoff.csv``, gave
+SIGNOFF PASS from 14:58 to 15:18 UTC: 29 checks passed, lock and record among them, and
+frozen, antenna, rebuilt, levels and faults are not applicable. Of the project's checks, all passed but the broken
 copy of the floorplan check, whose new break step stopped on ODB-0362: it removed spare
 inverters without lifting their ``dont_touch`` first. Commit 1965c49 mended the break
 script (and made it move the strap's tie partner, not its inverter), and ``make
