@@ -425,3 +425,13 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - 0 (router); sign-off: none beyond a stock block
      - 14,595
      - 115,377
+   * - d01
+     - metal-fix drill: faulty copy of d8a011a built to its final database, 13 nets changed
+       by the change list in metal alone; drill sign-off SIGNOFF PASS, no cell changed
+     - +1.3
+     - 0.0
+     - +2.2 (FF), +15.5 (SS)
+     - \-
+     - 0 (router); sign-off: none beyond a stock block
+     - 14,521
+     - \-

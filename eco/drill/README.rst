@@ -123,6 +123,6 @@ comparison of the unfixed faulty netlist against the correct one fails, and pass
 input of ``u_cfg_regs.resp_error`` is left out, so the fault touches that register alone.
 
 The proof of record is sign-off's ``equiv`` of the repaired final netlist against the
-resynthesised correct RTL. The path through the spares runs from the APB address register in
+resynthesised correct RTL, which passed in drill d01 (``runs/d01-metal-fix-drill.rst``). The path through the spares runs from the APB address register in
 ``pclk`` to ``u_cfg_regs.resp_error`` in ``clk``, under the one-period bound of that crossing,
 and its slack must be read on the repaired database.
