@@ -288,6 +288,22 @@ check-clocks-bad: $(CLOCKS_ODB)
 	done
 	@echo "check-clocks-bad: the check failed on the tight limits at every corner, as it must"
 
+# The hold-cell floor counter on its cases: seven checks excerpted from the clock tree
+# stage's database of run m11 give 11 cells, and a line cut short must stop it.
+.PHONY: hold-floor-cases
+hold-floor-cases:
+	mkdir -p build
+	python3 scripts/hold_floor.py --checks tests/cases/hold_floor/checks.txt \
+	  --cells flow/scripts/hold_buffers.tcl | tee build/hold_floor_cases.log
+	grep -q '^hold_floor: floor 11 cells on 7 endpoints$$' build/hold_floor_cases.log \
+	  || { echo "hold-floor-cases: the counter did not give 11 cells on 7 endpoints"; exit 1; }
+	if python3 scripts/hold_floor.py --checks tests/cases/hold_floor/truncated.txt \
+	  --cells flow/scripts/hold_buffers.tcl > build/hold_floor_bad.log 2>&1; then \
+	  cat build/hold_floor_bad.log; echo "hold-floor-cases: the counter read a line cut short"; exit 1; \
+	fi
+	cat build/hold_floor_bad.log
+	@echo "hold-floor-cases: the counter stopped on the line cut short, as it must"
+
 PROJECT_CHECKS := check-floorplan check-floorplan-bad check-scan check-slvt check-xprop check-mutant-equivalence check-clocks check-views
 
 # Continuous integration, with the function checks beside the flow on threads of their own

@@ -85,7 +85,7 @@ floorplan_check_bad() {
 }
 
 # Check the model, RTL and testbench on their own threads, beside the flow
-function_steps=(model function xprop xprop_bad scan_bad slvt_bad mutant_equivalence mutant_equivalence_bad)
+function_steps=(model function xprop xprop_bad scan_bad slvt_bad mutant_equivalence mutant_equivalence_bad hold_floor_cases)
 
 function_checks() {
   step model python3 -m pytest -q model
@@ -97,6 +97,7 @@ function_checks() {
   step slvt_bad make check-slvt-bad
   step mutant_equivalence make check-mutant-equivalence
   step mutant_equivalence_bad make check-mutant-equivalence-bad
+  step hold_floor_cases make hold-floor-cases
 }
 
 echo "ci: function checks on $function_jobs threads beside the flow on $flow_threads threads"

@@ -350,6 +350,15 @@ proc slack_map {scene} {
 }
 
 if {$step eq "cause"} {
+  # With HOLD_ORDER=1, order the scan chains by the built tree first, as the global-route
+  # stage does before it routes, so that the scan pairs are the ones that its hold repair
+  # meets.
+  if {[info exists ::env(HOLD_ORDER)] && $::env(HOLD_ORDER)} {
+    source [file join $scripts scan_order.tcl]
+    order_scan_chains
+    detailed_placement
+    puts "cause: chains ordered by the tree after [elapsed]"
+  }
   # route as the global-route stage does and time in that state
   source [file join $scripts routing_layers.tcl]
   global_route
