@@ -312,10 +312,13 @@ by their plusarg.
      - None in release 1.3. The installed placer treats every region type as a fence, so a
        region that admits other cells cannot be built. A fenced trial, with the spares and
        the new cells inside it joined to its group before each detailed placement, kept the
-       columns together but missed the route gate (-36.7 ps), so the release is built
-       without a region and the column stays an open item.
-     - Run p03 (the region trials), global route of run m11 (the columns' paths),
-       ``make check-floorplan`` (spare reach)
+       columns together but missed the route gate (-36.7 ps). A one-pass guide, a region
+       held for one global placement and then removed so that it keeps nothing out later,
+       passed the gate (+3.4 ps) but the timing-driven placement spread the columns again,
+       and two of the ten worst paths still start at a column. The release is built without
+       a region and the column stays an open item.
+     - Runs p03 (the fenced trials) and p04 (the guide), global route of run m11 (the
+       columns' paths), ``make check-floorplan`` (spare reach)
    * - E5
      - The drill's record name was taken, because e01 already records the timing ECO on
        r03 and later runs build on it.

@@ -435,3 +435,23 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - 0 (router); sign-off: none beyond a stock block
      - 14,521
      - \-
+   * - h04
+     - hold-cell floor of release 1.3 from m11's clock tree database, chains ordered as the
+       global-route stage orders them: 3,951 cells on 3,378 endpoints (no stage run)
+     - -106.5
+     - -65,325.9
+     - -42.1 (FF), -42.5 (SS)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - p04
+     - one-pass guide for the filter columns from m11's grid (trial G1): global route; two
+       of the ten worst paths start at a column (fresh global route -1.5 ps)
+     - +3.4
+     - 0.0
+     - +7.7 (FF), +22.2 (SS)
+     - 0
+     - \-
+     - \-
+     - \-
