@@ -455,3 +455,13 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - \-
      - \-
      - \-
+   * - m12
+     - release check of 1.3: one make signoff from a fresh clone of e5c3897 with no override,
+       2 h 25 min; netlist and DEF equal to m11's; sign-off SIGNOFF PASS
+     - +12.8
+     - 0.0
+     - +3.0 (FF), +3.9 (SS)
+     - 0
+     - 0 (router); sign-off: none beyond a stock block
+     - 14,595
+     - 115,377
