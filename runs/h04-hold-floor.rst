@@ -52,10 +52,17 @@ clock gate enables, outputs 0            0       \-
 
 The floor of release 1.3 is 3,951 cells. m11's global-route stage put 3,951 delay cells on
 3,377 pins in its first round, which is this count, and then 308 and 51 more in two further
-rounds on endpoints that the first round's cells had left under the margin, 4,310 in all:
-9% over the floor. Those 359 cells are the miss; their cause, whether the cells' delay in
-place falls short of the stage's figures or legalization moves the short paths, was not
-traced. The floor rose by 361 cells against h01's, mostly on SRAM pins (+252) and D pins
+rounds, 4,310 in all: 9% over the floor. Those 359 cells are the miss.
+
+To find their cause, the global-route stage ran once more on a copy of m12's ``5_cts.odb``,
+with a copy of ``hold_buffers.tcl`` that writes each round's endpoints and the cells it puts
+on each pin, and stopped after the hold step. It repeated m11's rounds exactly (3,951, 308
+and 51 cells). Of the 308 endpoints of the second round, 168 (149 D pins, 19 SRAM pins) had
+been mended in the first round and were still under the margin by a median of 0.5 ps and at
+most 3.4 ps, so the cells' delay in place fell just short of the stage's figures. The other
+140 (139 SRAM pins) had been above their 20 ps margin in the first round and fell under it
+once the first round's cells were legalized and routed beside them, on the macros' pin
+edge. In the third round 39 of the 51 endpoints had been listed before. The floor rose by 361 cells against h01's, mostly on SRAM pins (+252) and D pins
 (+182); the scan inputs, measured here and not estimated, need 65 fewer.
 
 What was not checked
@@ -63,6 +70,5 @@ What was not checked
 
 Only ``func`` mode was measured, as the stage repairs it. The floor rests on the checks
 before the stage's setup repair and on the stage's estimated in-place delays, so it is an
-estimate and not a bound. The two later rounds were not run apart, so it is not known how
-many of their endpoints the first round's cells had moved under the margin and how many
-they had not reached.
+estimate and not a bound. The tracing copy of ``hold_buffers.tcl`` is not kept in the
+repository, and no change to the stage's cell figures or to its SRAM margin was tried.
