@@ -54,15 +54,26 @@ The floor of release 1.3 is 3,951 cells. m11's global-route stage put 3,951 dela
 3,377 pins in its first round, which is this count, and then 308 and 51 more in two further
 rounds, 4,310 in all: 9% over the floor. Those 359 cells are the miss.
 
-To find their cause, the global-route stage ran once more on a copy of m12's ``5_cts.odb``,
-with a copy of ``hold_buffers.tcl`` that writes each round's endpoints and the cells it puts
-on each pin, and stopped after the hold step. It repeated m11's rounds exactly (3,951, 308
-and 51 cells). Of the 308 endpoints of the second round, 168 (149 D pins, 19 SRAM pins) had
-been mended in the first round and were still under the margin by a median of 0.5 ps and at
-most 3.4 ps, so the cells' delay in place fell just short of the stage's figures. The other
-140 (139 SRAM pins) had been above their 20 ps margin in the first round and fell under it
-once the first round's cells were legalized and routed beside them, on the macros' pin
-edge. In the third round 39 of the 51 endpoints had been listed before. The floor rose by 361 cells against h01's, mostly on SRAM pins (+252) and D pins
+To find their cause, the global-route stage ran once more at ten threads on a copy of
+m12's ``5_cts.odb``, in a clone with ``runs/h04-hold-trace.patch`` applied, which makes the
+hold step write each round's endpoints and the cells it puts on each pin to
+``hold_trace.txt`` and stops the stage after it. ``scripts/hold_trace.py`` reads that file.
+The copy repeated m11's rounds exactly:
+
+.. code-block:: text
+
+   hold_trace: round 0, 3377 endpoints, 3951 cells, D 2609, sram 543, SI 225
+   hold_trace: round 1, 308 endpoints, 308 cells, sram 158, D 150
+   hold_trace: round 2, 51 endpoints, 51 cells, sram 50, D 1
+   hold_trace: round 1, 168 seen before (short by median 0.5 ps, at most 3.4 ps), 140 new: sram 139, D 1
+   hold_trace: round 2, 39 seen before (short by median 1.1 ps, at most 5.3 ps), 12 new: sram 12
+
+The D counts include the port paths, which end on D pins. Of the 308 endpoints of the
+second round, 168 had been mended in the first round and were still under the margin by a
+median of 0.5 ps, so those cells' delay in place fell just short of the stage's figures.
+The other 140, all but one of them SRAM pins, had been above their 20 ps margin in the
+first round and fell under it after the first round's cells were legalized and routed.
+Which of those cells and wires took their hold was not traced. The floor rose by 361 cells against h01's, mostly on SRAM pins (+252) and D pins
 (+182); the scan inputs, measured here and not estimated, need 65 fewer.
 
 What was not checked
@@ -70,5 +81,5 @@ What was not checked
 
 Only ``func`` mode was measured, as the stage repairs it. The floor rests on the checks
 before the stage's setup repair and on the stage's estimated in-place delays, so it is an
-estimate and not a bound. The tracing copy of ``hold_buffers.tcl`` is not kept in the
-repository, and no change to the stage's cell figures or to its SRAM margin was tried.
+estimate and not a bound. No change to the stage's cell figures or to its SRAM margin was
+tried.
