@@ -633,8 +633,8 @@ of each 36 um cell and a flop island at the centre of each 72 um cell. An island
 on a macro, its 2 um halo or the keep-out moves 1 um past the nearest edge. Each island
 starts with its tie cell, and its spares lie beside it in the same row. Spare gates and
 ties carry ``dont_touch``, and their outputs are open. The names begin with ``spare_``,
-then the island's grid point in microns (``spare_x155y011_nor2``). Release 1.3 (run m11)
-has 204 dense, 35 full and 6 flop islands, 1,124 cells with the ties and the straps'
+then the island's grid point in microns (``spare_x155y011_nor2``). Release 1.3 (run m12,
+whose layout equals run m11's) has 204 dense, 35 full and 6 flop islands, 1,124 cells with the ties and the straps'
 partners and inverters, 86.8 um\ :sup:`2` or 0.59% of the cell area, and its farthest
 register lies 17.8 um from a spare of each dense kind. ``doc/spare_map.rst`` lists every
 island, kind and count of the release.
