@@ -148,7 +148,9 @@ by their plusarg.
        performed.
      - serious
      - The acknowledge synchronizer is never cleared by ``presetn``, and a new request is
-       raised only while it reads 0.
+       raised only while it reads 0. This rests on ``presetn`` staying low for at least one
+       pclk cycle and, in ``func`` mode, on ``clk`` running at least four times as fast as
+       ``pclk``.
      - ``+test=reset_apb``
    * - A1
      - Rows filtered once as they arrive must reach the tile buffer before their first issue.

@@ -120,7 +120,8 @@ Clocks
 ======
 
 ``clk`` (0.943 ns in ``func``) and ``pclk`` (10 ns) are asynchronous to each other. In
-``shift`` both run at 5 ns. Each has its own tree inside the block, rooted at its pin. The
+``func`` mode ``clk`` must run at least four times as fast as ``pclk``. In ``shift`` both run
+at 5 ns. Each has its own tree inside the block, rooted at its pin. The
 insertion delay in the table is the mean arrival at the block's registers, counted from the
 clock edge at the input of a ``BUFx4_ASAP7_75t_R`` that drives the pin, and the skew is the
 spread of those arrivals. The SRAM clocks are left out of both, because they are built to
@@ -224,7 +225,8 @@ a two-stage synchronizer. You can assert either one alone:
        reset
      - Accesses wait, registers unaffected
 
-Hold ``rst_n`` low for at least 8 clk cycles and 4 pclk cycles. No port accepts a transfer
+Hold ``rst_n`` low for at least 8 clk cycles and 4 pclk cycles, and ``presetn`` low for at
+least one pclk cycle. No port accepts a transfer
 while the logic behind it is in reset. After ``rst_n`` the block expects a window load
 before the first block. The exact edges are given in ``interface.rst``.
 

@@ -5,9 +5,10 @@ Sarnen-ME interface
 Sarnen-ME takes a reference window, a source block and a stream of seed vectors on three
 valid/ready input ports, and returns two result words a block on a valid/ready output port.
 All four ports run on ``clk``. The configuration registers are reached through an APB port on
-``pclk``, which is asynchronous to ``clk``. This document gives everything that is seen at the
-ports and registers, with the outcome wherever two requests meet on one resource. The search
-itself is specified bit for bit in ``specification.rst``.
+``pclk``, which is asynchronous to ``clk``. In ``func`` mode ``clk`` must run at least four
+times as fast as ``pclk``, and ``pclk`` may stop between accesses. This document gives
+everything that is seen at the ports and registers, with the outcome wherever two requests
+meet on one resource. The search itself is specified bit for bit in ``specification.rst``.
 
 
 Ports
@@ -182,7 +183,9 @@ Source fill
 
 The source macro holds two banks of 32 words. The fill bank takes words in order, and after 32
 words it is full and the fill moves to the other bank. A bank is released when the half-sample
-stage of its block has made its last read. ``src_ready`` is low while both banks are full.
+stage of its block has made its last read. ``src_ready`` is low while both banks are full. With
+no block reading, the port takes 65 words: 64 into the banks and one that waits in the input
+register.
 
 Seed stream and block start
 ---------------------------
@@ -268,7 +271,8 @@ APB accesses
   address is decoded, so no register appears at a second address.
 
 The address, write data and direction are registered in the setup phase. The access is carried
-to the clk domain by a four-phase request and acknowledge, so it takes about four pclk cycles.
+to the clk domain by a four-phase request and acknowledge, so an access takes six pclk cycles,
+the setup phase and five access cycles, when no stall or reset holds it.
 
 
 Where requests meet
@@ -279,7 +283,8 @@ Window fill and search
 
 A block never reads the window while a transfer is in progress, and no transfer starts while
 a block holds the window. When a start word is taken at the same edge at which a block claims
-the window, the transfer goes first. The block gives up its claim and starts only after the
+the window, the transfer goes first. The block gives up its claim at the next edge, so
+``win_ready`` is low for the one cycle after the start word, and starts only after the
 transfer has completed, so a header with ``new_window`` = 0 then searches the newly transferred
 window. A header with ``new_window`` = 1 waits for a transfer in progress to complete. The next
 transfer can start while the half-sample costs of the current block are still being compared.
@@ -312,7 +317,7 @@ Seed stream protocol errors
      - Outcome
      - STATUS
    * - A seed word is at the head of the queue where a header is expected
-     - The word is popped and dropped before the next block can start.
+     - The word is popped and dropped as soon as no block is in progress.
      - SEED_FRAMING
    * - A header claims 33 to 63 seeds
      - The block takes 32 seeds. Further seeds of that header then arrive where a header is
@@ -382,9 +387,10 @@ registers, which give the flag ``core_in_reset_p``. In ``func`` mode the flag ri
 second pclk edge after ``rst_n`` falls and falls at the fourth pclk edge after ``rst_n`` rises.
 Each count can be one edge later, because the change crosses a synchronizer.
 
-* While the flag is high, an access completes in its first access cycle with
-  ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. An access that was already waiting
-  completes in the next cycle in the same way, and its request is withdrawn.
+* An access set up while the flag is high completes in its first access cycle with
+  ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. Any other access that is open while
+  the flag is high completes in the same way in the cycle after the flag's first high cycle,
+  and its request is withdrawn.
 * An access acknowledged by the clk domain before ``rst_n`` fell can still complete with
   ``apb_pslverr`` = 0 before the flag rises. Its write took effect before the reset and is then
   cleared by it, and a read returns the value from before the reset.
@@ -401,9 +407,11 @@ and ``apb_prdata`` are 0, and an access that starts waits and completes after th
 reset. An access can therefore start in the first cycle after
 ``presetn`` rises.
 
-A write in flight when ``presetn`` asserts is either performed exactly as issued or not at all,
-and the order is free. It is never turned into a write of other data, because the address, data
-and direction registers have no reset. Read back the register to see which happened.
+A write in flight when ``presetn`` asserts is either performed exactly as issued or not at all.
+If it is performed, that happens before any access that starts after ``presetn``. It is never turned into a write of other data, because the address, data
+and direction registers have no reset. Read back the register to see which happened. An
+access that the master keeps open through ``presetn`` is performed after the bridge leaves
+reset and then completes, so a write performed before ``presetn`` is performed twice.
 
 The acknowledge synchronizer is never cleared by ``presetn``. If a stall holds an old
 acknowledge high across ``presetn``, a new access after ``presetn`` waits until the stall ends
@@ -438,7 +446,8 @@ Reset of one domain alone
      - 0x0000_0100 and 0
      - Unaffected
 
-``rst_n`` must stay low for at least 8 clk cycles and 4 pclk cycles. After ``rst_n`` the block
+``rst_n`` must stay low for at least 8 clk cycles and 4 pclk cycles, and ``presetn`` must
+stay low for at least one pclk cycle. After ``rst_n`` the block
 expects a load before the first block, the source stream from word 0 of a block and the seed
 stream from a header. Blocks in progress at the reset give no results.
 
