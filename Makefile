@@ -23,7 +23,7 @@ STAMPS := build/stamps
 SYNTH := build/synth
 VIEWS := build/views
 
-.PHONY: all lint cases bench synth synth-units floorplan pdn place cts grt route clock_eco eco finish views \
+.PHONY: all lint cases bench bench-z-scan synth synth-units floorplan pdn place cts grt route clock_eco eco finish views \
         check-floorplan check-floorplan-bad check-scan check-scan-bad check-slvt check-slvt-bad check-xprop check-xprop-bad check-mutant-equivalence check-mutant-equivalence-bad \
         check-clocks check-clocks-bad ci signoff clean FORCE
 
@@ -40,6 +40,12 @@ cases:
 
 bench:
 	python3 scripts/run_bench.py --out build/bench $(addprefix --kit ,$(KIT_MODELS)) --threads $(THREADS)
+
+# The workload test on the z_scan case: the workload's sixteen blocks in z-scan order, each
+# on a load. It fails on its cycles a block, a listed miss that CI does not run.
+bench-z-scan:
+	python3 scripts/run_bench.py --out build/bench_z_scan $(addprefix --kit ,$(KIT_MODELS)) --threads $(THREADS) \
+	  --plusargs "+test=workload +case=z_scan"
 
 # Rewrite a stamp only when the hash of its inputs changes. The checkout is laid anew each
 # session, so file dates say nothing and every stage waits on its stamp alone.

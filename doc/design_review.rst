@@ -75,9 +75,11 @@ by their plusarg.
      - With a load on every block (z-scan), a block takes about 2,500 cycles against 2,181,
        which is 26 frames per second.
      - serious
-     - The interface requires four columns of four blocks per 64x64 region (one load and
-       three slides, about 1,750 cycles a block) and states the z-scan figure.
-     - ``+test=workload`` against the goal on ``bench_block_cycles``
+     - The interface asks for four columns of four blocks per 64x64 region (one load and
+       three slides, about 1,750 cycles a block) and states the z-scan figure. The goal is
+       met only in that order; z-scan order stays a listed miss (``z_scan_rate``).
+     - ``+test=workload`` against the goal on ``bench_block_cycles``; ``make bench-z-scan``
+       (run t01), which fails at 2,490 cycles a block
    * - R9
      - The kit's window macro model ORs each write into the old word, so every slide leaves
        old OR new in the rows it replaces.

@@ -275,11 +275,13 @@ slide                        288 + 1,034 + 168              1,490
 column (1 load, 3 slides)    (2,498 + 3 x 1,490) / 4        1,742
 =========================== ============================== ===========
 
-A load on every block exceeds the budget. The interface therefore requires the order in which
-each 64x64 region is searched as four columns of four blocks, top to bottom, so each column
-takes one load and three slides. This gives about 1,750 cycles a block, 80% of the budget. In
-plain z-scan order every block needs a load, and two blocks then carry
-2 x 1.0604 GHz / 2,498 / 32,400 = 26 frames per second.
+A load on every block exceeds the budget. The goal is therefore met only when each 64x64
+region is searched as four columns of four blocks, top to bottom, so that each column takes
+one load and three slides, the order that the interface asks for. This gives about 1,750
+cycles a block, 80% of the budget. The requirement names no order. In plain z-scan order,
+the encoder's coding order, every block needs a load, and two blocks then carry
+2 x 1.0604 GHz / 2,498 / 32,400 = 26 frames per second. This is a miss, listed in
+``signoff/pending`` as ``z_scan_rate``, and ``make bench-z-scan`` measures it.
 
 The sustained workload searches 64x64 regions in the column order with 32 seeds a block and
 random stall, and prints ``FIGURE block_cycles N``, the cycles per block with stalled cycles

@@ -249,7 +249,23 @@ def workload_seeds(rng, vector, pred, total):
     return [seeds[int(index)] for index in order][:total]
 
 
-def workload_case(name, columns, rows, seed_count):
+def column_order(columns, rows):
+    # Four columns of four, each top to bottom, as the interface's block order asks
+    return [(column, row) for column in range(columns) for row in range(rows)]
+
+
+def z_scan_order(side):
+    # The encoder's coding order: z-scan of the side x side blocks of a region
+    bits = side.bit_length() - 1
+    order = []
+    for index in range(side * side):
+        column = sum(((index >> (2 * bit)) & 1) << bit for bit in range(bits))
+        row = sum(((index >> (2 * bit + 1)) & 1) << bit for bit in range(bits))
+        order.append((column, row))
+    return order
+
+
+def workload_case(name, columns, rows, seed_count, order=None):
     rng = np.random.default_rng(20260101)
     reference, flat = workload_picture(rng)
     vectors = workload_vectors(rng)
@@ -257,29 +273,36 @@ def workload_case(name, columns, rows, seed_count):
     seed_rng = np.random.default_rng(11 + seed_count)
     case = Case(name)
 
-    previous = (0, 0)
-    for column in range(columns):
+    # A block below the one before takes a slide, and that block's vector is its predictor.
+    # Any other block takes a load, with the vector of the top of the previous column as the
+    # predictor in the column order, or of the block before it in a given order.
+    positions = column_order(columns, rows) if order is None else order
+    for index, (column, row) in enumerate(positions):
         left = REGION_LEFT + 16 * column
-        for row in range(rows):
-            top = REGION_TOP + 16 * row
-            window = picture_window(reference, top, left)
+        top = REGION_TOP + 16 * row
+        window = picture_window(reference, top, left)
+        below = index > 0 and positions[index - 1] == (column, row - 1)
 
-            # Send a load at the top of a column, else the sixteen new rows
-            if row == 0:
-                case.load(window)
-            else:
-                case.slide(window[:, SIZE - model.SLIDE_ROWS:])
+        # Send a load, or only the sixteen new rows for the block below the one before
+        if below:
+            case.slide(window[:, SIZE - model.SLIDE_ROWS:])
+        else:
+            case.load(window)
 
-            # Move the reference by the block vector and add noise outside flat areas
-            vector = vectors[column, row]
-            source = displaced_block(window, *vector)
-            if not flat[top:top + BLOCK, left:left + BLOCK].all():
-                source = add_noise(noise_rng, source, 4)
+        # Move the reference by the block vector and add noise outside flat areas
+        vector = vectors[column, row]
+        source = displaced_block(window, *vector)
+        if not flat[top:top + BLOCK, left:left + BLOCK].all():
+            source = add_noise(noise_rng, source, 4)
 
-            pred = previous if row == 0 else vectors[column, row - 1]
-            seeds = workload_seeds(seed_rng, vector, pred, seed_count)
-            case.block(source, seeds, COLUMN_LAMBDAS[column], pred=pred)
-        previous = vectors[column, 0]
+        if below:
+            pred = vectors[column, row - 1]
+        elif order is None:
+            pred = vectors[column - 1, 0] if column > 0 else (0, 0)
+        else:
+            pred = vectors[positions[index - 1]] if index > 0 else (0, 0)
+        seeds = workload_seeds(seed_rng, vector, pred, seed_count)
+        case.block(source, seeds, COLUMN_LAMBDAS[column], pred=pred)
     return case
 
 
@@ -287,6 +310,13 @@ def workload():
     case = workload_case("workload", 4, 4, 32)
     case.solve()
     assert case.differs(LastTieModel), "workload: no tie decides a result"
+    return case
+
+
+def z_scan():
+    # The workload's sixteen blocks in z-scan order, so every block needs a load
+    case = workload_case("z_scan", 4, 4, 32, order=z_scan_order(4))
+    case.solve()
     return case
 
 
@@ -600,7 +630,8 @@ def protocol():
 
 
 GENERATORS = {"workload": workload, "short": short, "range": range_case, "corners": corners,
-              "extremes": extremes, "lambda": lambda_case, "slide_or": slide_or, "protocol": protocol}
+              "extremes": extremes, "lambda": lambda_case, "slide_or": slide_or, "protocol": protocol,
+              "z_scan": z_scan}
 
 
 def main():

@@ -229,7 +229,7 @@ def load_case(name):
 
 
 @pytest.mark.parametrize("name", ["workload", "short", "range", "corners", "extremes", "lambda",
-                                  "slide_or", "protocol"])
+                                  "slide_or", "protocol", "z_scan"])
 def test_case_files_match_model(name):
     streams, (results, status) = load_case(name)
     outcome = model.run_checked(*streams)

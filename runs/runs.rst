@@ -465,3 +465,13 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - 0 (router); sign-off: none beyond a stock block
      - 14,595
      - 115,377
+   * - t01
+     - cycles a block of the RTL on the workload's blocks in z-scan order, a load on every
+       block: 2,490 against 2,181 (column order 1,734); testbench only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -26,6 +26,8 @@ def main():
     parser.add_argument("--threads", default="4")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--signoff", default="signoff/sarnen_me.toml")
+    parser.add_argument("--plusargs", action="append",
+                        help="a run's plusargs, in place of the bench's list in the design file")
     options = parser.parse_args()
 
     design = json.loads(Path(options.design).read_text())
@@ -60,7 +62,7 @@ def main():
     # run each entry of the bench
     passed = failed = 0
     binary = out / "obj" / bench["top"]
-    for plusargs in bench["plusargs"]:
+    for plusargs in options.plusargs or bench["plusargs"]:
         name = ",".join(word.lstrip("+") for word in plusargs.split())
         log = out / f"{name.replace('/', '_')}.log"
         start = time.monotonic()
