@@ -54,7 +54,7 @@ Conclusion
 ----------
 
 The goal holds only in the column order, which the interface asks for. In z-scan order,
-where every block needs a load because the window is written only between searches, it is
+where every block needs a load and the window takes a load only between searches, it is
 missed by 309 cycles a block. The miss is listed in ``signoff/pending`` as ``z_scan_rate``.
 The column order also changes which neighbouring blocks have been searched when a block's
 seeds are formed; whether the encoder can search in that order is not settled here.
