@@ -9,8 +9,8 @@ and clocks, and close timing and test around them. The behaviour at the ports is
 in ``interface.rst``.
 
 Every measured figure is collected in the table under `Figures`_, with the run that made it,
-so that the table alone changes after a rebuild. The figures are those of run m12, the
-build of release 1.3 (see ``runs/m12-clean-build.rst``), except where the table names
+so that the table alone changes after a rebuild. The figures are those of run m13, the
+build of release 1.4 (see ``runs/m13-release-build.rst``), except where the table names
 another run.
 
 Views
@@ -257,9 +257,10 @@ strap in ``doc/spare_map.rst``, which is written from the release's final databa
 * Eight revision straps, the ID register's low byte, each a tie cell beside a partner of the
   other level and an inverter spare.
 
-The ID register reads 0x534D_4501 on release 1.3. Its low byte counts the metal fixes of one
-base layer set, so the first metal fix of the 1.3 base reads 0x534D_4502. It does not tell
-release 1.2 from release 1.3, which read the same value.
+The ID register reads 0x534D_4501 on releases 1.3 and 1.4, which share one base layer set.
+Its low byte counts the metal fixes of one base layer set, so the first metal fix of that
+base reads 0x534D_4502. It does not tell releases 1.2, 1.3 and 1.4 apart, which read the
+same value.
 
 A fix is a change list on the released final database, applied by the fix stage
 (``flow/scripts/metal_fix.tcl``) with three kinds of line::
@@ -282,9 +283,9 @@ the whole path on a copy with a planted fault (drill d01), and its configuration
 Figures
 =======
 
-The figures below come from run m12, the build of release 1.3 in one command from a fresh
-clone of commit e5c3897, whose sign-off gave SIGNOFF PASS. Run m11 built the same design
-from commit d8a011a with the same netlist, DEF and figures. An entry marked *estimate* rests on the SRAMs'
+The figures below come from run m13, the build of release 1.4 in one command from a fresh
+clone of commit 4c25468, whose sign-off gave SIGNOFF PASS. Runs m11 and m12 built the same
+design for release 1.3 with the same figures. An entry marked *estimate* rests on the SRAMs'
 typical-only models or their stated power.
 
 .. list-table::
@@ -298,7 +299,7 @@ typical-only models or their stated power.
    * - Die outline
      - 254.178 x 169.56 um (43,098 um\ :sup:`2`, 1.5:1): a core of 612 rows by 4,627 sites
        and 2.16 um margins
-     - m12
+     - m13
      - floorplan
    * - Keep-out open on M1 to M5
      - x 235.02 to 254.18 um, y 0 to 19.16 um
@@ -310,56 +311,56 @@ typical-only models or their stated power.
      - LEF
    * - Static IR drop
      - ``VDD`` 1.22% (8.6 mV of 0.7 V), ``VSS`` 1.02% (7.1 mV), *estimate*
-     - m12
+     - m13
      - ir
    * - Power at the sustained workload
      - 72.8 mW at TT in ``func``, *estimate*
-     - m12
+     - m13
      - power
    * - ``clk`` insertion delay, SS / TT / FF
      - mean 400.4 / 300.2 / 244.7 ps, latest 439.1 / 329.5 / 268.7 ps
-     - m12
+     - m13
      - clocks
    * - ``clk`` skew, SS / TT / FF
      - 60.2 / 43.3 / 36.4 ps
-     - m12
+     - m13
      - clocks
    * - ``pclk`` insertion delay, SS / TT / FF
      - mean 105.3 / 77.3 / 61.8 ps
-     - m12
+     - m13
      - clocks
    * - ``pclk`` skew, SS / TT / FF
      - 8.9 / 6.5 / 5.1 ps
-     - m12
+     - m13
      - clocks
    * - ``clk`` port registers off the mean
      - 34.5 / 25.1 / 19.6 ps at SS / TT / FF (limit 47.15 ps), from sign-off's
        port skew
-     - m12
+     - m13
      - clocks
    * - Block slack in ``func``, extracted
      - setup +12.8 ps at SS; hold +3.9 ps at SS, +5.2 ps at TT, +3.0 ps at FF
-     - m12
+     - m13
      - slack
    * - Block slack in ``shift``, extracted
      - hold +31.6 ps at SS, +8.4 ps at FF
-     - m12
+     - m13
      - finishing stage
    * - Scan chain lengths
      - 711 or 712 flops (chains 0 to 14, with the six spare flops), 49 flops (chain 15)
-     - m12
+     - m13
      - scan
    * - Stall freeze at the pins
      - 1 cycle (limit 3)
-     - m12
+     - m13
      - bench
 
-The sources are the checks of the sign-off run on m12 (``signoff run``, its ``ir``,
+The sources are the checks of the sign-off run on m13 (``signoff run``, its ``ir``,
 ``power``, ``slack``, ``clocks`` and ``bench`` checks), the project's clock check (``make check-clocks``, which
 counts from the edge at the input of the driving buffer), the project's scan check, the
 finishing stage's timing, the abstract and the floorplan. The timing-model sessions of
 ``make views`` count from an ideal edge at the pin, so their insertion delays read about
-25 ps below the figures above at SS (375.6 ps mean at SS in m12). The power check ran the
+25 ps below the figures above at SS (375.6 ps mean at SS in m13). The power check ran the
 sustained workload (one 64x64 region of sixteen blocks with 32 seeds each and random stall)
 on the routed netlist at TT. The SRAMs' share of it comes from their typical Liberty and the
 specification's 4 mW per window macro and 5 mW for the source macro, so power and drop are

@@ -475,3 +475,14 @@ the standard-cell area without macros. A dash means that the stage did not produ
      - \-
      - \-
      - \-
+   * - m13
+     - build of release 1.4 (design of 1.3): one make signoff from a fresh clone of 4c25468
+       with no override, 3 h 50 min on a new machine; every figure equal to m12's; sign-off
+       SIGNOFF PASS
+     - +12.8
+     - 0.0
+     - +3.0 (FF), +3.9 (SS)
+     - 0
+     - 0 (router); sign-off: none beyond a stock block
+     - 14,595
+     - 115,377
