@@ -408,10 +408,11 @@ reset. An access can therefore start in the first cycle after
 ``presetn`` rises.
 
 A write in flight when ``presetn`` asserts is either performed exactly as issued or not at all.
-If it is performed, that happens before any access that starts after ``presetn``. It is never turned into a write of other data, because the address, data
-and direction registers have no reset. Read back the register to see which happened. An
-access that the master keeps open through ``presetn`` is performed after the bridge leaves
-reset and then completes, so a write performed before ``presetn`` is performed twice.
+If it is performed, that happens before any access that starts after ``presetn``. It is never
+turned into a write of other data, because the address, data and direction registers have no
+reset. Read back the register to see which happened. An access that the master keeps open
+through ``presetn`` is performed after the bridge leaves reset and then completes, so a write
+performed before ``presetn`` is performed twice.
 
 The acknowledge synchronizer is never cleared by ``presetn``. If a stall holds an old
 acknowledge high across ``presetn``, a new access after ``presetn`` waits until the stall ends
@@ -447,9 +448,8 @@ Reset of one domain alone
      - Unaffected
 
 ``rst_n`` must stay low for at least 8 clk cycles and 4 pclk cycles, and ``presetn`` must
-stay low for at least one pclk cycle. After ``rst_n`` the block
-expects a load before the first block, the source stream from word 0 of a block and the seed
-stream from a header. Blocks in progress at the reset give no results.
+stay low for at least one pclk cycle. After ``rst_n`` the block expects a load before the
+first block, the source stream from word 0 of a block and the seed stream from a header. Blocks in progress at the reset give no results.
 
 First transfers after a reset
 -----------------------------
